@@ -22,7 +22,7 @@ TILE_FINAL_VIEWS := $(addprefix $(TILE)/final/,wml_tile.lef wml_tile_slow.lib wm
   wml_tile_fast.lib)
 
 .PHONY: synth-tile floorplan-tile place-tile views-tile clock-tile global-route-tile route-tile \
-  final-tile gds-tile final-views-tile check-a1-reserve-tile
+  eco-tile final-tile gds-tile final-views-tile check-a1-reserve-tile
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/3_power.odb
 place-tile: $(TILE)/1_synth.v $(TILE)/placed.odb $(TILE)/placed.png
@@ -30,6 +30,7 @@ views-tile: $(TILE)/wml_tile.lef $(TILE)/wml_tile_slow.lib $(TILE)/wml_tile_fast
 clock-tile: $(TILE)/8_clock_tree.odb
 global-route-tile: $(TILE)/9_global_route.odb
 route-tile: $(TILE)/10_detail_route.odb
+eco-tile: $(TILE)/10_eco.odb
 final-tile: $(TILE)/final.odb $(TILE)/final.gds $(TILE_FINAL_VIEWS) $(TILE)/final.png
 gds-tile: $(TILE)/final.gds
 final-views-tile: $(TILE_FINAL_VIEWS)
@@ -134,12 +135,22 @@ $(TILE)/10_detail_route.stamp: $(TILE)/9_global_route.stamp FORCE
 $(TILE)/10_detail_route.odb: $(TILE)/10_detail_route.stamp | $(TILE)/9_global_route.odb
 	$(call openroad,flow/wml_tile/detail_route.tcl,$(TILE)/logs/10_detail_route.log,$(TILE_ENV))
 
+# TIMING ECO ON THE ROUTED DATABASE
+# Repairs what detailed routing left short, on its extracted wires, and
+# reroutes only the nets that repair touched. A clean database passes
+# through unchanged.
+$(TILE)/10_eco.stamp: $(TILE)/10_detail_route.stamp FORCE
+	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/wml_tile/eco.tcl,$(THREADS))
+
+$(TILE)/10_eco.odb: $(TILE)/10_eco.stamp | $(TILE)/10_detail_route.odb
+	$(call openroad,flow/wml_tile/eco.tcl,$(TILE)/logs/10_eco.log,$(TILE_ENV))
+
 # FILL AND HAND-OFF FILES
 # The stage also writes 11_final.def, .v and .spef beside the database
-$(TILE)/11_final.stamp: $(TILE)/10_detail_route.stamp FORCE
+$(TILE)/11_final.stamp: $(TILE)/10_eco.stamp FORCE
 	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/wml_tile/final.tcl,$(THREADS))
 
-$(TILE)/11_final.odb: $(TILE)/11_final.stamp | $(TILE)/10_detail_route.odb
+$(TILE)/11_final.odb: $(TILE)/11_final.stamp | $(TILE)/10_eco.odb
 	$(call openroad,flow/wml_tile/final.tcl,$(TILE)/logs/11_final.log,$(TILE_ENV))
 
 $(TILE)/final.odb: $(TILE)/11_final.odb
