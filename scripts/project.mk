@@ -60,21 +60,36 @@ model:
 # The whole run at each level, from the routed databases, then the
 # project's own checks on the same databases. The quad's levels check reads
 # the partition's report from its default folder, so neither run moves it.
+# The quad is built by a make of its own, started once the partition's
+# routed views and GDS exist, because its rules pick the partition's views
+# and GDS when they are read. Every check runs, and the target fails after
+# them if any one did.
 .PHONY: signoff signoff-tile signoff-quad signoff-scripts
+
+signoff:
+	$(MAKE) final-tile gds-tile
+	$(MAKE) final-quad QUAD_TILE_DIR=$(TILE)/final
+	status=0; \
+	  $(MAKE) signoff-tile || status=1; \
+	  $(MAKE) signoff-quad || status=1; \
+	  $(MAKE) signoff-scripts || status=1; \
+	  exit $$status
 
 signoff-tile: final-tile
 	signoff run signoff/wml_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-quad: final-quad signoff-tile
+signoff-quad: final-quad
 	signoff run signoff/wml_quad.toml -j $(SIGNOFF_JOBS)
 
-signoff-scripts: final-tile final-quad
-	$(MAKE) scan-shift-tile TILE_SCAN_DB=$(TILE)/final.odb
-	$(MAKE) scan-shift-quad TILE_SCAN_DB=$(TILE)/final.odb QUAD_SCAN_DB=$(QUAD)/final.odb
-	$(MAKE) xcheck
-	$(MAKE) check-a1-reserve-tile A1_DB=$(TILE)/final.odb
+SIGNOFF_SCRIPTS := "scan-shift-tile TILE_SCAN_DB=$(TILE)/final.odb" \
+  "scan-shift-quad TILE_SCAN_DB=$(TILE)/final.odb QUAD_SCAN_DB=$(QUAD)/final.odb" \
+  xcheck "check-a1-reserve-tile A1_DB=$(TILE)/final.odb" check-feedthroughs-quad \
+  check-spares-tile check-spares-quad check-targets-tile check-targets-quad flat-timing
 
-signoff: signoff-tile signoff-quad signoff-scripts
+signoff-scripts: final-tile final-quad
+	status=0; \
+	  for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
+	  exit $$status
 
 # SPARE CELLS AND THRESHOLD SHARE
 # Each check runs on its database, then on a copy with one fault of each
@@ -116,6 +131,31 @@ check-targets-tile: $(TARGETS_TILE_DB)
 
 check-targets-quad: $(TARGETS_QUAD_DB)
 	$(call damaged_check,targets,scripts/check_targets.tcl,wml_quad,$(TARGETS_QUAD_DB),slvt_share)
+
+# FEED-THROUGH PORTS
+# The link and PE ports stand on the partitions' own pins, so their buffers
+# are the partition's port buffers. The check runs on the routed quad and
+# the partition's routed netlist, then on copies with a port moved off its
+# pin and a port buffer swapped for an inverter, which must fail both rules.
+FEEDTHROUGH_QUAD_DB ?= $(QUAD)/final.odb
+FEEDTHROUGH_TILE_NETLIST ?= $(TILE)/11_final.v
+
+.PHONY: check-feedthroughs-quad
+check-feedthroughs-quad: $(FEEDTHROUGH_QUAD_DB) $(FEEDTHROUGH_TILE_NETLIST)
+	mkdir -p $(CI_OUT)
+	env DB=$(FEEDTHROUGH_QUAD_DB) TILE_NETLIST=$(FEEDTHROUGH_TILE_NETLIST) openroad -no_init -no_splash -exit \
+	  scripts/check_feedthroughs.tcl > $(CI_OUT)/feedthroughs.log 2>&1 || { cat $(CI_OUT)/feedthroughs.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(CI_OUT)/feedthroughs.log
+	env DB=$(FEEDTHROUGH_QUAD_DB) TILE_NETLIST=$(FEEDTHROUGH_TILE_NETLIST) \
+	  BAD_DB=$(CI_OUT)/feedthroughs_damaged.odb BAD_NETLIST=$(CI_OUT)/feedthroughs_damaged.v \
+	  openroad -no_init -no_splash -exit scripts/damage_feedthroughs.tcl > $(CI_OUT)/feedthroughs_damage.log 2>&1 \
+	  || { cat $(CI_OUT)/feedthroughs_damage.log; exit 1; }
+	! env DB=$(CI_OUT)/feedthroughs_damaged.odb TILE_NETLIST=$(CI_OUT)/feedthroughs_damaged.v \
+	  openroad -no_init -no_splash -exit scripts/check_feedthroughs.tcl > $(CI_OUT)/feedthroughs_damaged.log 2>&1
+	grep '^FAIL' $(CI_OUT)/feedthroughs_damaged.log
+	grep -q '^FAIL  feedthrough_pins ' $(CI_OUT)/feedthroughs_damaged.log
+	grep -q '^FAIL  port_buffers ' $(CI_OUT)/feedthroughs_damaged.log
+	echo "feed-through check: the damaged copies fail feedthrough_pins and port_buffers"
 
 # FLAT TIMING
 # Both modes at both corners, one corner a session, on the routed netlists
