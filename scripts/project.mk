@@ -62,15 +62,17 @@ model:
 # the partition's report from its default folder, so neither run moves it.
 # The quad is built by a make of its own, started once the partition's
 # routed views and GDS exist, because its rules pick the partition's views
-# and GDS when they are read. Every check runs, and the target fails after
-# them if any one did.
+# and GDS when they are read. The partition's sign-off runs beside the
+# quad's flow. Every check runs, and the target fails after them if any
+# one did.
 .PHONY: signoff signoff-tile signoff-quad signoff-scripts
 
 signoff:
 	$(MAKE) final-tile gds-tile
-	$(MAKE) final-quad QUAD_TILE_DIR=$(TILE)/final
 	status=0; \
-	  $(MAKE) signoff-tile || status=1; \
+	  $(MAKE) signoff-tile & tile_job=$$!; \
+	  $(MAKE) final-quad QUAD_TILE_DIR=$(TILE)/final || status=1; \
+	  wait $$tile_job || status=1; \
 	  $(MAKE) signoff-quad || status=1; \
 	  $(MAKE) signoff-scripts || status=1; \
 	  exit $$status
