@@ -61,24 +61,40 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_key $net]
   }
 }
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # REPAIR
 # Every cell in place stays where it is, so that only new and resized
-# cells move in legalization.
+# cells move in legalization. Repair resizes locked cells too, so those
+# are freed again before legalization, or they would overlap their
+# neighbours.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup_with_reserve -setup_margin $setup_margin_ps -repair_tns 100 -skip_pin_swap
 repair_hold [expr {$hold_margin_ps + 5}]
+set resized 0
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells resized in place"
 detailed_placement
-foreach inst $locked {
-  if {![catch {$inst getName}]} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }
