@@ -82,6 +82,35 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup_with_reserve -setup_margin $setup_margin_ps -repair_tns 100 -skip_pin_swap
 repair_hold [expr {$hold_margin_ps + 5}]
+
+# Hold repair leaves a few endpoints short (RSZ-0064), the scan inputs of
+# the input buffers among them. Each gets one delay cell in front of its
+# pin where its setup slack can pay for it.
+set short_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                -slack_max [expr {$hold_margin_ps * 1.0}]] {
+  lappend short_pins [get_property $path endpoint]
+}
+set delay_pins {}
+foreach pin $short_pins {
+  if {[sta::sta_to_db_pin $pin] ne "NULL" && [get_property $pin slack_max] >= 60.0} {
+    lappend delay_pins $pin
+  }
+}
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set dbu [$block getDbUnitsPerMicron]
+set delay_count 0
+unset_dont_use $delay_cell
+foreach pin $delay_pins {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+  incr delay_count
+}
+set_dont_use $delay_cell
+puts "eco: $delay_count delay cells in front of hold endpoints"
 set resized 0
 foreach name $locked {
   set inst [$block findInst $name]
