@@ -439,6 +439,14 @@ module wml_quad_tb;
     bit external_error;
   } descriptor_t;
 
+  // A done report that the bench sends into a tile, or a delivery whose report starts there
+  typedef struct {
+    bit delivery;
+    int link;                             // outer link that it comes in on
+    logic [12:0] report;
+    packet_t packet;
+  } report_source_t;
+
   logic [6:0] addr_base = '0;             // last value written to ADDR_BASE
   logic [27:0] desc_lo_written = '0;
   logic [27:0] desc_hi_written = '0;
@@ -1061,8 +1069,9 @@ module wml_quad_tb;
     if (worst > 2 * (STREAM_FLITS + 1) + 16)
       fail($sformatf("multicast waited %0d cycles behind crossing unicast streams", worst));
 
-    // Pick order at every tile, held from each side in turn, with every other side waiting
-    // and then with each pair of them. The root's local input takes part with descriptors.
+    // Pick order at every tile, held from each side in turn, with every other side waiting,
+    // then with each one of them and with each pair. The root's local input takes part with
+    // descriptors.
     for (int tile = 0; tile < TILES; tile++) begin
       for (int hold = (tile == TILE_SW) ? PORT_LOCAL : PORT_NORTH; hold <= PORT_WEST; hold++) begin
         others.delete();
@@ -1070,6 +1079,8 @@ module wml_quad_tb;
           if (side != hold)
             others.push_back(side);
         pick_order(tile, hold, others);
+        foreach (others[i])
+          pick_order(tile, hold, '{others[i]});
         foreach (others[i])
           for (int j = i + 1; j < others.size(); j++)
             pick_order(tile, hold, '{others[i], others[j]});
@@ -1212,7 +1223,8 @@ module wml_quad_tb;
   // The PE array keeps the bank after a short first load, so the first packet of the list
   // holds the tile's local output while the others arrive on the given sides in two later
   // waves and wait together. A packet from the local side is a descriptor of the root, kept
-  // in the queue until its wave by holding the AXI4 address channel.
+  // in the queue until its wave by holding the AXI4 address channel. Descriptors all come in
+  // one wave.
   task automatic bank_order(input int tile, input int sides [$], input bit multicast [$],
                             input int waves [$], input string what);
     packet_t plug;
@@ -1273,7 +1285,8 @@ module wml_quad_tb;
   endtask
 
   // After the holding input the search goes on in compass order, so the waiting heads load
-  // the bank in that order. The head behind the holding packet comes last.
+  // the bank in that order. The head behind the holding packet comes last, and it waits at the
+  // front of its input with the others, so the holding input is searched last.
   task automatic pick_order(input int tile, input int hold, input int waiting [$]);
     int sides [$];
     bit multicast [$];
@@ -1286,10 +1299,8 @@ module wml_quad_tb;
         waves.push_back(1);
       end
     end
-    if (hold != PORT_LOCAL) begin
-      sides.push_back(hold);
-      waves.push_back(0);
-    end
+    sides.push_back(hold);
+    waves.push_back(0);
     foreach (sides[k])
       multicast.push_back(0);
     bank_order(tile, sides, multicast, waves, "pick order");
@@ -1430,6 +1441,160 @@ module wml_quad_tb;
     push(descriptor(28'h0730000, 16, 0, 0, 2, 2, 1, 1));
     drain("second core reset");
     check_interrupt(1);
+
+    // first pick of every router and first grant of every done output after a reset
+    sink_stall_percent = 0;
+    source_gap_percent = 0;
+    axi_latency_spread = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      pick_after_reset(tile);
+      for (int leave = PORT_NORTH; leave <= PORT_WEST; leave++)
+        report_after_reset(tile, leave);
+    end
+  endtask
+
+  // FIRST ARBITRATION AFTER A CORE RESET
+  // Each source is timed alone, from the cycle in which it is offered to the cycle in which its
+  // report leaves the quad or its bank turns ready. After a core reset two sources are offered
+  // so that they reach one arbiter in the same cycle. The first search starts at the local
+  // input, so the lower-numbered input goes first, and the other one a cycle later.
+
+  // The reset falls clear of a clock edge, where the port checks would race the design.
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    core_reset_start();
+    repeat (4) @(posedge clk);
+    core_reset_end();
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic time_report(input report_source_t source, output longint delay);
+    longint start;
+    @(negedge clk);
+    start = cycle;
+    offer_report(source);
+    wait_drained(2000, "report timed alone");
+    delay = report_cycle.exists(source.report) ? report_cycle[source.report] - start : -1;
+  endtask
+
+  // The local input against the highest-numbered input of the output
+  task automatic report_after_reset(input int tile, input int leave);
+    report_source_t sources [2];
+    longint delay [2];
+    longint offset [2];
+    longint start;
+    int exit_link;
+    int other;
+    string what;
+    if (leave == PORT_EAST)
+      other = PORT_WEST;
+    else if (leave == PORT_WEST)
+      other = PORT_EAST;
+    else
+      other = PORT_WEST;
+    what = $sformatf("first report after a core reset at tile %s, %s output",
+                     scoreboard::tile_name(tile), side_name(leave));
+    exit_link = report_exit(tile, leave);
+    time_report(plan_report(tile, PORT_LOCAL, leave), delay[0]);
+    time_report(plan_report(tile, other, leave), delay[1]);
+    core_reset_pulse();
+
+    sources[0] = plan_report(tile, PORT_LOCAL, leave);
+    sources[1] = plan_report(tile, other, leave);
+    offset[0] = (delay[1] > delay[0]) ? delay[1] - delay[0] : 0;
+    offset[1] = (delay[0] > delay[1]) ? delay[0] - delay[1] : 0;
+    done_ordered[exit_link] = 1;
+    @(negedge clk);
+    start = cycle;
+    for (longint step = 0; step <= offset[0] || step <= offset[1]; step++) begin
+      if (step > 0)
+        @(negedge clk);
+      for (int i = 0; i < 2; i++)
+        if (step == offset[i])
+          offer_report(sources[i]);
+    end
+    wait_drained(2000, what);
+    done_ordered[exit_link] = 0;
+    if (!report_cycle.exists(sources[0].report) || !report_cycle.exists(sources[1].report))
+      fail($sformatf("%s: a report did not leave", what));
+    else if (report_cycle[sources[0].report] != start + offset[0] + delay[0]
+             || report_cycle[sources[1].report] != start + offset[1] + delay[1] + 1)
+      fail($sformatf("%s: reports left in cycles %0d and %0d, expected %0d and %0d", what,
+                     report_cycle[sources[0].report] - start,
+                     report_cycle[sources[1].report] - start, offset[0] + delay[0],
+                     offset[1] + delay[1] + 1));
+  endtask
+
+  // A head for bank 0 of the tile from a side, or at the root a descriptor that waits on the
+  // AXI4 address channel
+  packet_t timed_heads [2];
+
+  task automatic plan_head(input int tile, input int side, input int slot, output int id);
+    int src_x;
+    int src_y;
+    int x;
+    int y;
+    x = 2 * wml_tb_pkg::quad_x + (tile & 1);
+    y = 2 * wml_tb_pkg::quad_y + (tile >> 1);
+    id = next_id;
+    if (side == PORT_LOCAL) begin
+      axi_hold = 1;
+      push(descriptor(28'h0740000 + 28'(next_id * 16), 4, 0, 0, x, y));
+      while (!axi_arvalid)
+        @(posedge clk);
+    end else begin
+      beyond_side(tile, side, src_x, src_y);
+      timed_heads[slot] = entry_packet(side_link(tile, side), src_x, src_y, x, y, 0, 0, 4, 0, 0,
+                                       -1, 0);
+    end
+  endtask
+
+  function automatic void offer_head(int tile, int side, int slot);
+    if (side == PORT_LOCAL)
+      axi_hold = 0;
+    else
+      link_in_pending[side_link(tile, side)].push_back(timed_heads[slot]);
+  endfunction
+
+  // Two heads for the tile's local output: from the north and the west, or at the root from
+  // its own queue and the west
+  task automatic pick_after_reset(input int tile);
+    int sides [2];
+    int ids [2];
+    longint delay [2];
+    longint offset [2];
+    longint start;
+    string what;
+    sides = '{(tile == TILE_SW) ? PORT_LOCAL : PORT_NORTH, PORT_WEST};
+    what = $sformatf("first pick after a core reset at tile %s", scoreboard::tile_name(tile));
+    for (int i = 0; i < 2; i++) begin
+      plan_head(tile, sides[i], i, ids[i]);
+      @(negedge clk);
+      start = cycle;
+      offer_head(tile, sides[i], i);
+      drain("head timed alone");
+      delay[i] = packet_ready_cycle[ids[i] % MAX_PACKETS] - start;
+    end
+    core_reset_pulse();
+
+    for (int i = 0; i < 2; i++)
+      plan_head(tile, sides[i], i, ids[i]);
+    offset[0] = (delay[1] > delay[0]) ? delay[1] - delay[0] : 0;
+    offset[1] = (delay[0] > delay[1]) ? delay[0] - delay[1] : 0;
+    @(negedge clk);
+    start = cycle;
+    for (longint step = 0; step <= offset[0] || step <= offset[1]; step++) begin
+      if (step > 0)
+        @(negedge clk);
+      for (int i = 0; i < 2; i++)
+        if (step == offset[i])
+          offer_head(tile, sides[i], i);
+    end
+    drain(what);
+    if (packet_ready_cycle[ids[0] % MAX_PACKETS] != start + offset[0] + delay[0])
+      fail($sformatf("%s: the %s head's bank turned ready in cycle %0d, expected %0d", what,
+                     side_name(sides[0]), packet_ready_cycle[ids[0] % MAX_PACKETS] - start,
+                     offset[0] + delay[0]));
   endtask
 
   // RUN: APB RESET
@@ -1920,9 +2085,182 @@ module wml_quad_tb;
     wait_drained(4000, $sformatf("report burst through tile %s", scoreboard::tile_name(tile)));
   endtask
 
+  // REPORT ORDER
+  function automatic string side_name(int side);
+    string names [5] = '{"local", "north", "east", "south", "west"};
+    return names[side];
+  endfunction
+
+  // Inputs that a report may leave an output from, in compass order: the tile itself and the
+  // opposite side, and for a north or south output also east and west.
+  function automatic void report_inputs(input int leave, ref int inputs [$]);
+    inputs.delete();
+    for (int side = PORT_LOCAL; side <= PORT_WEST; side++) begin
+      if (side == leave)
+        continue;
+      if ((leave == PORT_EAST || leave == PORT_WEST) && side != PORT_LOCAL
+          && side != (leave == PORT_EAST ? PORT_WEST : PORT_EAST))
+        continue;
+      inputs.push_back(side);
+    end
+  endfunction
+
+  function automatic int report_exit(int tile, int leave);
+    int end_x;
+    int end_y;
+    int enter_link;
+    int exit_link;
+    beyond_side(tile, leave, end_x, end_y);
+    scoreboard::report_route(2 * wml_tb_pkg::quad_x + (tile & 1),
+                             2 * wml_tb_pkg::quad_y + (tile >> 1), end_x, end_y, enter_link,
+                             exit_link);
+    return exit_link;
+  endfunction
+
+  // A report that passes one output of a tile starts just outside the quad on the side by
+  // which it enters the tile, or at the tile itself, and ends just outside the quad beyond the
+  // side by which it leaves. It therefore goes straight on through any tile after this one. A
+  // delivery comes in on the tile's own north-south link and writes one flit, in the two banks
+  // by turns.
+  int delivery_bank = 0;
+
+  function automatic report_source_t plan_report(int tile, int enter, int leave);
+    report_source_t source;
+    int start_x;
+    int start_y;
+    int end_x;
+    int end_y;
+    int enter_link;
+    int exit_link;
+    int tag;
+    source = '{default: '0};
+    beyond_side(tile, leave, end_x, end_y);
+    source.delivery = enter == PORT_LOCAL;
+    if (source.delivery) begin
+      source.link = side_link(tile, (tile & 2) ? PORT_NORTH : PORT_SOUTH);
+      source.packet = entry_packet(source.link, end_x, end_y, 2 * wml_tb_pkg::quad_x + (tile & 1),
+                                   2 * wml_tb_pkg::quad_y + (tile >> 1), 0, 0, 1, delivery_bank,
+                                   0, -1, 0);
+      delivery_bank ^= 1;
+      source.report = scoreboard::make_report(end_x, end_y, int'(source.packet.head[42:37]), 0);
+    end else begin
+      beyond_side(tile, enter, start_x, start_y);
+      tag = neighbor_tag % 64;
+      neighbor_tag++;
+      source.report = scoreboard::make_report(end_x, end_y, tag, 0);
+      scoreboard::report_route(start_x, start_y, end_x, end_y, enter_link, exit_link);
+      source.link = enter_link;
+      done_out_expected[exit_link].push_back(source.report);
+    end
+    return source;
+  endfunction
+
+  function automatic void offer_report(report_source_t source);
+    report_cycle.delete(source.report);
+    if (source.delivery)
+      link_in_pending[source.link].push_back(source.packet);
+    else
+      done_in_pending[source.link].push_back(source.report);
+  endfunction
+
+  // Waits until every report is in the quad and every delivery has loaded its bank.
+  task automatic settle_reports(input report_source_t sources [$], input string what);
+    bit busy;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      foreach (sources[i])
+        busy |= sources[i].delivery && packet_ready_cycle[sources[i].packet.id % MAX_PACKETS] < 0;
+      for (int l = 0; l < LINKS; l++)
+        busy |= done_in_pending[l].size() > 0;
+    end while (busy && waited < 3000);
+    if (busy)
+      fail($sformatf("%s: reports did not come in", what));
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Reports of one input alone fill the output and every buffer up to the done sink, which
+  // refuses them. Then reports queue at the contending inputs, two at each and one at the
+  // first input. The first input was granted last, so once the sink opens the output serves
+  // the others in compass order from the one after it, then each input in turn while it has
+  // reports.
+  task automatic report_order(input int tile, input int leave, input int first,
+                              input int contenders [$]);
+    report_source_t source;
+    report_source_t sources [$];
+    logic [12:0] queued [$];
+    int queued_side [$];
+    logic [12:0] expected [$];
+    int exit_link;
+    int fill;
+    int last;
+    int index;
+    bit edge_tile;
+    string what;
+    what = $sformatf("report order at tile %s, %s output, %s first, %0d inputs",
+                     scoreboard::tile_name(tile), side_name(leave), side_name(first),
+                     contenders.size());
+    exit_link = report_exit(tile, leave);
+
+    // The output register alone at the quad's edge, else also the next tile's input buffer
+    // and output register
+    case (leave)
+      PORT_NORTH: edge_tile = (tile & 2) != 0;
+      PORT_SOUTH: edge_tile = (tile & 2) == 0;
+      PORT_EAST: edge_tile = (tile & 1) != 0;
+      default: edge_tile = (tile & 1) == 0;
+    endcase
+    fill = edge_tile ? 1 : 4;
+
+    done_hold[exit_link] = 1;
+    for (int i = 0; i < fill; i++) begin
+      source = plan_report(tile, first, leave);
+      offer_report(source);
+      sources.push_back(source);
+      expected.push_back(source.report);
+    end
+    settle_reports(sources, what);
+    foreach (contenders[k]) begin
+      for (int i = 0; i < ((contenders[k] == first) ? 1 : 2); i++) begin
+        source = plan_report(tile, contenders[k], leave);
+        offer_report(source);
+        sources.push_back(source);
+        queued.push_back(source.report);
+        queued_side.push_back(contenders[k]);
+      end
+    end
+    settle_reports(sources, what);
+
+    last = first;
+    while (queued.size() > 0) begin
+      index = -1;
+      for (int step = 1; step <= 5 && index < 0; step++)
+        foreach (queued_side[i])
+          if (index < 0 && queued_side[i] == (last + step) % 5)
+            index = i;
+      expected.push_back(queued[index]);
+      last = queued_side[index];
+      queued.delete(index);
+      queued_side.delete(index);
+    end
+    if (done_out_expected[exit_link].size() != expected.size())
+      fail($sformatf("%s: %0d reports planned on done %s, %0d in the order", what,
+                     done_out_expected[exit_link].size(), scoreboard::link_name(exit_link),
+                     expected.size()));
+    done_out_expected[exit_link] = expected;
+    done_ordered[exit_link] = 1;
+    done_hold[exit_link] = 0;
+    wait_drained(4000, what);
+    done_ordered[exit_link] = 0;
+  endtask
+
   task automatic run_links();
     packet_t p;
     int unsigned state;
+    int inputs [$];
     int x;
     int y;
     int side;
@@ -1986,6 +2324,22 @@ module wml_quad_tb;
       for (int tile = 0; tile < TILES; tile++)
         for (int side = PORT_NORTH; side <= PORT_WEST; side++)
           report_burst(state, tile, side);
+
+    // Every output of every tile in a set order, each input granted last in turn. Every input
+    // of the output contends, then each pair of them after each other input.
+    done_stall_percent = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int leave = PORT_NORTH; leave <= PORT_WEST; leave++) begin
+        report_inputs(leave, inputs);
+        foreach (inputs[k])
+          report_order(tile, leave, inputs[k], inputs);
+        foreach (inputs[a])
+          for (int b = a + 1; b < inputs.size(); b++)
+            foreach (inputs[k])
+              if (k != a && k != b)
+                report_order(tile, leave, inputs[k], '{inputs[a], inputs[b]});
+      end
+    end
     done_stall_percent = 40;
     done_gap_percent = 10;
 

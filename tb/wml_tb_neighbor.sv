@@ -142,8 +142,12 @@ module wml_tb_neighbor #(
         index = i;
     if (index < 0)
       fail($sformatf("done %s: unexpected report %h", name, report));
-    else
+    else if (done_ordered[LINK] && index > 0)
+      fail($sformatf("done %s: report %h out of order, expected %h first", name, report,
+                     done_out_expected[LINK][0]));
+    if (index >= 0)
       done_out_expected[LINK].delete(index);
+    report_cycle[report] = cycle;
     reports_seen++;
   endfunction
 
@@ -228,7 +232,7 @@ module wml_tb_neighbor #(
         take_report(done_out_report);
       done_waiting = done_out_valid && !done_out_ready;
       done_waiting_report = done_out_report;
-      done_out_ready_next = !chance(done_stall_percent);
+      done_out_ready_next = !chance(done_stall_percent) && !done_hold[LINK];
     end
   end
 

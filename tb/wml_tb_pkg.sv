@@ -75,6 +75,8 @@ package wml_tb_pkg;
   bit source_hold [LINKS] = '{default: 0}; // stop offering flits, also inside a packet
   int done_stall_percent = 0;
   int done_gap_percent = 0;
+  bit done_hold [LINKS] = '{default: 0}; // done sink refuses every report
+  bit done_ordered [LINKS] = '{default: 0}; // done sink takes reports only in the listed order
   int axi_latency = 4;
   int axi_latency_spread = 0;
   int axi_arready_stall_percent = 0;
@@ -101,6 +103,7 @@ package wml_tb_pkg;
   longint packet_ready_cycle [MAX_PACKETS] = '{default: -1};
   longint fetch_start_cycle [MAX_PACKETS] = '{default: -1};
   longint fetch_end_cycle [MAX_PACKETS] = '{default: -1};
+  longint report_cycle [logic [12:0]];   // cycle in which a done sink took the report
 
   // DEADLOCK RULE
   typedef struct {
