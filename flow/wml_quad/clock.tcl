@@ -151,9 +151,14 @@ foreach inst [$block getInsts] {
       [lmap iterm [loads_of [[$inst findITerm GCLK] getNet]] {key_of $iterm}]
   }
 }
+# The tree builder splits -clk_nets at spaces, so the names go in as plain
+# words. A Tcl list would brace escaped names such as
+# u_injector.g_slice\[0\].inject_clk, and the braces would stay in the name
+# (CTS-0056).
+set tree_nets [concat [$spine_net getName] [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
+  [$pclk_net getName]]
 clock_tree_synthesis \
-  -clk_nets [concat [$spine_net getName] [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
-    [$pclk_net getName]] \
+  -clk_nets [join $tree_nets " "] \
   -root_buf [kit_cell BUFx12f] -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12f]] \
   -sink_clustering_enable -apply_ndr none
 
