@@ -31,7 +31,7 @@ clock-tile: $(TILE)/8_clock_tree.odb
 global-route-tile: $(TILE)/9_global_route.odb
 route-tile: $(TILE)/10_detail_route.odb
 eco-tile: $(TILE)/10_eco.odb
-final-tile: $(TILE)/final.odb $(TILE)/final.gds $(TILE_FINAL_VIEWS) $(TILE)/final.png
+final-tile: $(TILE)/1_synth.v $(TILE)/final.odb $(TILE)/final.gds $(TILE_FINAL_VIEWS) $(TILE)/final.png
 gds-tile: $(TILE)/final.gds
 final-views-tile: $(TILE_FINAL_VIEWS)
 
