@@ -275,21 +275,26 @@ dict for {group pins} $memory_groups {
 # arrival plus the clock insertion delay that its timing view states, but
 # only where the view's arcs carry that delay: a view of the placed
 # partition is written with ideal clocks, and every clock-to-output arc in
-# it is then shorter than the insertion that it states.
+# it is then shorter than the shortest insertion that it states. The
+# fastest output of a routed view leaves before its longest insertion at
+# the fast corner, so the test takes the shortest.
 proc view_insertion {lib} {
   set stream [open $lib]
   set text [read $stream]
   close $stream
-  if {![regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path.*?cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-        $text -> insertion]} {
+  set start [string first {pin("clk")} $text]
+  set clock_pin [string range $text $start [expr {$start + 1000}]]
+  set value {;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+  if {$start < 0 || ![regexp "max_clock_tree_path$value" $clock_pin -> insertion]
+      || ![regexp "min_clock_tree_path$value" $clock_pin -> shortest]} {
     error "clock: no clock tree path on clk in $lib"
   }
   set outputs [regexp -all -inline \
     {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text]
   set fastest [tcl::mathfunc::min {*}[lmap {match value} $outputs {set value}]]
-  if {$fastest < $insertion} {
-    puts [format "clock: %s states %.1f ps of insertion, but an output leaves %.1f ps after clk, so its arcs take the registers as clocked at the pin" \
-      $lib $insertion $fastest]
+  if {$fastest < $shortest} {
+    puts [format "clock: %s states at least %.1f ps of insertion, but an output leaves %.1f ps after clk, so its arcs take the registers as clocked at the pin" \
+      $lib $shortest $fastest]
     return 0.0
   }
   return $insertion
