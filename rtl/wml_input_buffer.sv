@@ -24,6 +24,7 @@ module wml_input_buffer
   logic [PORTS-1:0] in_route;
   logic push;
   logic store;
+  logic write;
   logic route_empty;
   logic expect_head;
   logic discard;
@@ -93,8 +94,11 @@ module wml_input_buffer
   // ENTRIES
   // The back entry is written on every stored flit while the front is taken, even
   // when the flit goes straight to the front, which keeps pop out of its enable.
-  assign front_load = (pop && back_valid) || (store && (!front_valid || pop));
-  assign back_load = store && front_valid;
+  // A head that no output wants is written too but never marked valid, which keeps
+  // the route decode of the incoming flit out of the clock-gate enables.
+  assign write = push && !discard;
+  assign front_load = (pop && back_valid) || (write && (!front_valid || pop));
+  assign back_load = write && front_valid;
 
   // ENTRY SLICES
   // Each entry is clocked in slices of about 32 flops with a gate per slice,
