@@ -32,13 +32,29 @@ module wml_round_robin
 
   // SEARCH ORDER AND GRANT
   // The order comes from a register and the static coordinates, so a request
-  // passes through one AND-OR level.
+  // passes through one AND-OR level. The order tables of the four coordinate
+  // parities are constants, so no arithmetic on the coordinates is built.
   for (genvar i = 0; i < PORTS; i++) begin : g_input
     for (genvar j = 0; j < PORTS; j++) begin : g_other
       if (j == i) begin : g_self
         assign behind[i][j] = 1'b0;
       end else begin : g_pair
-        assign behind[i][j] = (last & earlier_after(j, i, x_odd, y_odd)) != '0;
+        localparam logic [PORTS-1:0] EVEN_EVEN = earlier_after(j, i, 1'b0, 1'b0);
+        localparam logic [PORTS-1:0] EVEN_ODD = earlier_after(j, i, 1'b0, 1'b1);
+        localparam logic [PORTS-1:0] ODD_EVEN = earlier_after(j, i, 1'b1, 1'b0);
+        localparam logic [PORTS-1:0] ODD_ODD = earlier_after(j, i, 1'b1, 1'b1);
+        logic [PORTS-1:0] earlier;
+
+        always_comb begin
+          case ({x_odd, y_odd})
+            2'b00: earlier = EVEN_EVEN;
+            2'b01: earlier = EVEN_ODD;
+            2'b10: earlier = ODD_EVEN;
+            default: earlier = ODD_ODD;
+          endcase
+        end
+
+        assign behind[i][j] = (last & earlier) != '0;
       end
     end
 
