@@ -95,3 +95,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, and scan_en low keeps them in functional operation"
+
+# PORT BITS WITH NO LOGIC
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset from the top's synchronizer and holds no test-mode logic of its own; the port stays so that the constraints by mode, which both levels share, hold test_mode by case analysis"
