@@ -40,9 +40,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Margins cover what detailed routing adds: the first routed run ended with
 # scan-enable pins at 342 ps of slew against the 320 ps limit and scan
-# shift paths 5 ps short of hold at the fast corner.
+# shift paths 5 ps short of hold at the fast corner. With a slew margin of
+# 15 ps, a net of 110 loads still came out of detailed routing at 328 ps.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 15
 repair_setup_with_reserve -setup_margin 20 -repair_tns 100 -skip_pin_swap
 repair_hold 25
 detailed_placement
