@@ -6,17 +6,20 @@ One row per run that decided something. Slack is at the slow corner (SS,
 ideal clocks, so hold is not judged there. Area is standard-cell area
 (taps, spares and repair buffers included) with the die outline.
 
-===============  ========  ========  ==============  ========  =======  =====  ========  ===  ==============================
-run              commit    level     stage reached   WNS ps    TNS ps   hold   overflow  DRC  area
-===============  ========  ========  ==============  ========  =======  =====  ========  ===  ==============================
-tile-alloc-0     5fe9267   wml_tile  global place    0 (3)     n/a      n/a    n/a       n/a  scratch placement, 130 x 130 um
-tile-alloc-1     (4)       wml_tile  global place    +11       0        n/a    n/a       n/a  scratch placement, 126 x 126 um
-tile-place-ci    afb4bde   wml_tile  detail place    +10.1     0        n/a    0 (1)     n/a  3,088 um2 cells, 127.9 x 128.0 um
-quad-place-1     afb4bde   wml_quad  detail place    +71.6     0        n/a    0 (2)     n/a  1,389 um2 cells, 266.8 x 307.8 um
-tile-route-1     c9e27ad   wml_tile  GDS, sign-off   -9.7 (5)  -13.7    -4.6   0         0    3,614 um2 cells, 127.9 x 128.0 um
-quad-route-1     c9e27ad   wml_quad  GDS, sign-off   -54.1 (6) -115.1   -126   0         0    1,665 um2 cells, 266.8 x 307.8 um
-tile-route-2     2686dec   wml_tile  global route    +12.9 (7) 0        -2.4   0         n/a  3,765 um2 cells, 127.9 x 128.0 um
-===============  ========  ========  ==============  ========  =======  =====  ========  ===  ==============================
+===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
+run              commit    level     stage reached   WNS ps      TNS ps   hold   overflow  DRC  area
+===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
+tile-alloc-0     5fe9267   wml_tile  global place    0 (3)       n/a      n/a    n/a       n/a  scratch placement, 130 x 130 um
+tile-alloc-1     (4)       wml_tile  global place    +11         0        n/a    n/a       n/a  scratch placement, 126 x 126 um
+tile-place-ci    afb4bde   wml_tile  detail place    +10.1       0        n/a    0 (1)     n/a  3,088 um2 cells, 127.9 x 128.0 um
+quad-place-1     afb4bde   wml_quad  detail place    +71.6       0        n/a    0 (2)     n/a  1,389 um2 cells, 266.8 x 307.8 um
+tile-route-1     c9e27ad   wml_tile  GDS, sign-off   -9.7 (5)    -13.7    -4.6   0         0    3,614 um2 cells, 127.9 x 128.0 um
+quad-route-1     c9e27ad   wml_quad  GDS, sign-off   -54.1 (6)   -115.1   -126   0         0    1,665 um2 cells, 266.8 x 307.8 um
+tile-route-2     2686dec   wml_tile  global route    +12.9 (7)   0        -2.4   0         n/a  3,765 um2 cells, 127.9 x 128.0 um
+tile-route-3     67460c2   wml_tile  GDS, sign-off   -6.1 (8)    -11.4    -1.4   0         0    4,040 um2 cells, 127.9 x 128.0 um
+quad-route-2     91dec3d   wml_quad  clock (9)       n/a         n/a      n/a    n/a       n/a  stopped: CTS-0056
+quad-route-3     4aeb2b9   wml_quad  detailed route  -16.8 (10)  -135.9   +11.7  0         n/a  1,683 um2 cells, 266.8 x 307.8 um
+===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
 36% of the routing resource used (M3 the fullest at 50%), setup +5.4 ps with
@@ -44,6 +47,18 @@ ps (3.1% of the period), TNS -129 ps; global route +4.5 ps, hold -68.9 ps.
 tree: -2.5 ps, TNS -8.5 ps, hold -1.9 ps. Detailed routing was still running
 at the end of the session.
 
-Records: `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
+(8) Sign-off's figures. Detailed route read -27.2 ps, TNS -206.4 ps, hold
+-5.0 ps; the ECO stage's threshold swaps took that to -5.8 ps and -1.5 ps.
+
+(9) On views of the partition's detailed-route database, to start before
+its ECO stage ended. The clock stage stopped on the sliced injector gates'
+escaped net names; the run was then left for ``quad-route-3``.
+
+(10) At global route, on the routed partition's final views. Placed +69.4
+ps, clock +7.5 ps with hold +9.2 ps. The worst paths are the partition's
+own clock-gate enable paths from its outer north-south link (below).
+
+Records: `third routed partition run <tile_route_3.rst>`_, `quad on the
+routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.

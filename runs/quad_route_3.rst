@@ -1,0 +1,57 @@
+Quad on the routed partition
+============================
+
+Run ``quad-route-3``: the quad's flow within ``make signoff`` (four
+threads), from synthesis on the final views of run ``tile-route-3``, at
+commit 4aeb2b9. The first run on routed views had the same purpose
+(``quad-route-2``, on views of the partition's detailed-route database) and
+stopped in the clock stage:
+
+.. code-block:: text
+
+   [ERROR CTS-0056] Error when finding -clk_nets in DB.
+
+The injector's clock gates are sliced since commit 61eef16, so their nets
+carry escaped names (``u_injector.g_slice\[0\].inject_clk``). The tree
+builder splits ``-clk_nets`` at spaces, and the Tcl list that the clock
+stage passed wrapped those names in braces, which then stayed in the names
+it looked up. The names now go in as plain words (4aeb2b9).
+
+=====================  =======  =======  ======  ========  ======
+stage                  WNS ps   TNS ps   hold    overflow  cells
+=====================  =======  =======  ======  ========  ======
+detailed placement     +69.4    0        (ideal) n/a       12,010
+clock                  +7.5     0        +9.2    n/a       n/a
+global route           -16.8    -135.9   +11.7   0         14,128
+=====================  =======  =======  ======  ========  ======
+
+Against the first routed quad (``quad-route-1``, on the partition's placed
+views), placement moved from -29.3 ps to +69.4 ps and hold at global
+route from -68.9 ps to +11.7 ps. The top now balances its registers
+against the partition's real insertion delay (289.8 ps at SS from the
+routed view), where the placed view had stated none.
+
+.. code-block:: text
+
+   late arrival, ps                       slow     fast
+   clock_hub output                      139.6     86.9
+   u_tile_sw clk pin                     186.8    119.8
+   top registers, mean                   484.2    296.4
+   partition registers against the top's, slow: -8.1 ps (view insertion 289.8 ps)
+   skew between the partition pins, slow: 1.2 ps
+
+The report's fast line read -177.2 ps, because the test that tells a view
+of the placed partition from a routed one compared the fastest output
+(179.8 ps) with the longest insertion (190.2 ps) of the fast view, and took
+the view for a placed one. It now compares with the shortest insertion and
+reads the clock pin's block alone (6e3f420). Balancing reads the slow view
+only and was not affected. With the fast view's 190.2 ps the partition
+registers stand about 13 ps after the top's at FF.
+
+Every setup miss at global route is a feed-through input into a
+partition, and the worst ones end at the partition's own clock-gate
+enables behind the outer north-south link, which miss by 6.1 ps inside
+the partition too. The top's own paths have +11.9 ps. The partition's
+registers stand 8.1 ps ahead of the top's mean at SS, and the port
+budgets count from the top's mean, so each feed-through input loses those
+8 ps as well.

@@ -12,7 +12,7 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_tile routed](runs/wml_tile_routed.png)
 
-*The partition `wml_tile` routed (run `tile-route-1`, made by `make
+*The partition `wml_tile` routed (run `tile-route-3`, made by `make
 build/wml_tile/final.png`): four 256 x 128 SRAMs along the outer edge, the
 router band along the spine edge, and the clock nets.*
 
@@ -20,21 +20,22 @@ router band along the spine edge, and the clock nets.*
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 0.943 ns, setup and hold met | setup -9.7 ps (2 endpoints), hold -4.6 ps at FF (3 endpoints), sign-off on routed GDS | `tile-route-1` |
-| core clock at SS, partition, next netlist | | setup -2.5 ps, hold -1.9 ps after the clock tree | `tile-route-2` |
-| core clock at SS, quad | 0.943 ns | setup -54.1 ps, hold -126 ps at sign-off; the top was repaired against the partition's placed views | `quad-route-1` |
+| core clock at SS, partition | 0.943 ns, setup and hold met | setup -6.1 ps (2 endpoints), hold -1.4 ps at FF (2 endpoints), sign-off on the routed GDS | `tile-route-3` |
+| core clock at SS, quad | 0.943 ns | setup -16.8 ps at global route on the routed partition's views, all on feed-through inputs into the partitions; the top's own paths +11.9 ps; hold +11.7 ps | `quad-route-3` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
-| partition utilization | 53% | 53% at floorplan, 55.0% placed, 59.0% routed | `tile-route-1` |
+| partition utilization | 53% | 53% at floorplan, 54.9% placed, 60.6% routed | `tile-route-3` |
 | channels between partitions | at most 12 um | 10.15 um | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 2.1% of logic cells routed (`make check-targets-tile`); quad 0.4% at global route | `tile-route-1`, `quad-route-1` |
+| SLVT share | at most 35% of cells | partition 1.8% routed, quad 0.3% at global route (stage reports) | `tile-route-3`, `quad-route-3` |
 | spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.34%, 22.0 um, 88 flops on ungated `clk` leaves | `tile-route-2` (`make check-spares-tile`) |
-| port skew, partition | within 47 ps of the mean arrival | 93.8 ps (PE read data) | `tile-route-1` |
-| line and branch coverage | 90% | partition 100%, 100% | `tile-route-1` sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 90%, 100% | `tile-route-1` sign-off |
+| port skew, partition | within 47.2 ps of the mean arrival | 51.9 ps (96 outer east-west output registers) | `tile-route-3` |
+| partition registers against the top's | balanced | 8.1 ps early at SS, partition clock pins within 1.2 ps of each other | `quad-route-3` clock report |
+| line and branch coverage | 90% | partition 100%, 100% | `tile-route-3` sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 90% (the three survivors proven equivalent), 100% | `tile-route-3` sign-off |
 | A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, costs 166 to 184 ps | `make a1-plan` on copies of `tile-route-1` |
-| static IR drop | 0.5% partition, 2.5% top | not measured: the routed netlist could not be read | `tile-route-1` |
-| sign-off | SIGNOFF PASS at both levels | not signed off: partition FAIL (16 checks pass, 12 open), quad FAIL (24 checks pass; parasitics, electrical, slack, levels and record open; structure failed and passes once the unused port bits are listed) | `tile-route-1`, `quad-route-1` |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.75% VDD, 0.84% VSS | `tile-route-3` |
+| power | | partition 38.3 mW, quad 78.4 mW (estimates: typical-only SRAM views) | `tile-route-3`, `quad-route-1` |
+| sign-off | SIGNOFF PASS at both levels | not signed off: partition open on slack, clocks, electrical, ir and record, with 23 checks passing on their items (size, rtl, equiv, gatesim and structure on a second run); the quad of `quad-route-3` was still routing when these figures were taken | `tile-route-3` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -45,17 +46,28 @@ with a record of each.
 
 Closed: the specification, the reference model and the protocol models
 (including the four-packet deadlock case across two quads), the full RTL of
-both levels, the testbench (twelve runs, all passing), constraints by mode,
-and the flow from synthesis to GDS at both levels. The first whole sign-off
-runs are in [runs/tile_route_1.rst](runs/tile_route_1.rst) and
-[runs/quad_route_1.rst](runs/quad_route_1.rst).
+both levels, the testbench (twelve runs, all passing, with arbitration order
+checked at every router and done output), constraints by mode, and the flow
+from synthesis to GDS at both levels, including a timing ECO stage on the
+routed partition.
 
-Open, each with its figure in `signoff/pending`: the partition's misses of
-its first routed run, whose fixes (clock-net names, sliced clock gates,
-repair margins, scan-output buffers) are in the flow and RTL but not yet
-routed; an ECO stage on the routed database; the quad rebuilt on the routed
-partition's views, with port buffers on its feed-through ports; flat timing across both levels; the A1
-sign-off runs; and RTL freeze, which waits on these.
+Not signed off. The partition's third routed run
+([runs/tile_route_3.rst](runs/tile_route_3.rst)) leaves four endpoints a
+few picoseconds short, port skew 4.7 ps over, 15 slew pins 5 ps over and
+the IR drop over the partition's share, each in `signoff/pending` with its
+figure. The ECO stage swaps thresholds only, because a routed repair
+stalled in detailed routing. RTL freeze is not declared: the run called
+for two RTL changes, the input buffers' clock-gate enables without the
+route decode (the setup miss) and the arbiters' order tables as constants
+(sign-off's RTL check ran out of memory on the old form), and run
+`tile-route-4` is to show them routed. Also open: the quad's whole
+sign-off on the routed partition, flat timing across both levels, and the
+A1 sign-off runs.
+
+The quad's link and PE ports stand on the partitions' own pins at the
+block's edge, so those nets carry no top-level wire and their port buffer
+is the partition's own. `make check-feedthroughs-quad` checks both on the
+routed quad and the partition's routed netlist.
 
 ## Tools
 
@@ -75,7 +87,7 @@ Python 3.11 with `pytest`, and `make model` needs Debian's `rumur`.
 | `make place-quad` | the quad from RTL to a placed database, on the partition's views |
 | `make final-tile`, `make final-quad` | each level to its final database, GDS and (for the partition) routed views |
 | `make signoff` | both levels to GDS, `signoff run` whole at each, then the project's own scripts (hours) |
-| `make check-spares-tile`, `make check-targets-tile`, `make flat-timing` | the project's own checks of spare cells, SLVT share and flat timing across the levels (each also on a damaged copy, where it must fail) |
+| `make check-spares-tile`, `make check-targets-tile`, `make check-feedthroughs-quad`, `make flat-timing` | the project's own checks of spare cells, SLVT share, the quad's feed-through ports and flat timing across the levels (each also on a damaged copy, where it must fail) |
 | `make a1-bench`, `make a1-plan` | the A1 bench on the patched copy, and the A1 gate-level patch with its proof on copies of the A0 databases |
 | `make model` | the Murphi models of the link protocol and the allocator (outside CI) |
 
