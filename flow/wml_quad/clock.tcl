@@ -225,9 +225,11 @@ foreach gate $gates {
   set head [$gate findITerm CLK]
   $head connect $spine_net
   # Gates of one sliced register share their instance name, so the chain is
-  # named after the whole path of the gate
+  # named after the whole path of the gate. The database escapes the
+  # brackets of that path, and a backslash left in a net name breaks the
+  # SPEF reader (STA-1670), so it goes with them.
   set path [join [lrange [split [$gate getName] .] 0 end-1] .]
-  lengthen [string map {u_ {} . _ \[ _ \] {}} $path] $head $spine_mean $gated
+  lengthen [string map {u_ {} . _ \\\[ _ \\\] {} \[ _ \] {}} $path] $head $spine_mean $gated
 }
 
 set memory_groups [dict create]
