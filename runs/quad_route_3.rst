@@ -3,7 +3,21 @@ Quad on the routed partition
 
 Run ``quad-route-3``: the quad's flow within ``make signoff`` (four
 threads), from synthesis on the final views of run ``tile-route-3``, at
-commit 4aeb2b9. The first run on routed views had the same purpose
+commit 4aeb2b9. Detailed routing reached zero violations in 33
+minutes, and the stage then stopped on the SPEF that its own extraction
+had written:
+
+.. code-block:: text
+
+   [INFO RCX-0443] 19709 nets finished
+   [ERROR STA-1670] build/wml_quad/10_detail_route.spef line 17975, syntax error
+
+The clock stage names each delay chain after the path of its clock gate,
+and for the sliced injector gates that path kept the database's escaping
+backslashes (``clock_delay_injector_g_slice\_0\_inject_gate_0``). The
+names now drop them (3303869). Make deleted the routed database with the
+failed stage, so the quad runs again from the clock stage, with the clock
+report's fix below; its figures are not in yet. The first run on routed views had the same purpose
 (``quad-route-2``, on views of the partition's detailed-route database) and
 stopped in the clock stage:
 

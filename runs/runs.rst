@@ -56,7 +56,10 @@ escaped net names; the run was then left for ``quad-route-3``.
 
 (10) At global route, on the routed partition's final views. Placed +69.4
 ps, clock +7.5 ps with hold +9.2 ps. The worst paths are the partition's
-own clock-gate enable paths from its outer north-south link (below).
+own clock-gate enable paths from its outer north-south link. Detailed
+routing ended at zero violations, and the stage then stopped reading its
+own SPEF (STA-1670), so the database was lost and the quad runs again from
+the clock stage.
 
 Records: `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
