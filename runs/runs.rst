@@ -19,6 +19,7 @@ tile-route-2     2686dec   wml_tile  global route    +12.9 (7)   0        -2.4  
 tile-route-3     67460c2   wml_tile  GDS, sign-off   -6.1 (8)    -11.4    -1.4   0         0    4,040 um2 cells, 127.9 x 128.0 um
 quad-route-2     91dec3d   wml_quad  clock (9)       n/a         n/a      n/a    n/a       n/a  stopped: CTS-0056
 quad-route-3     4aeb2b9   wml_quad  detailed route  -16.8 (10)  -135.9   +11.7  0         n/a  1,683 um2 cells, 266.8 x 307.8 um
+tile-route-4     f7449ae   wml_tile  global route    +17.4 (11)  0        +6.9   0         n/a  4,012 um2 cells, 127.9 x 128.0 um
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -60,6 +61,12 @@ own clock-gate enable paths from its outer north-south link. Detailed
 routing ended at zero violations, and the stage then stopped reading its
 own SPEF (STA-1670), so the database was lost and the quad runs again from
 the clock stage.
+
+(11) With the input buffers' clock-gate enables free of the route decode,
+the arbiters' constant order tables and a slew margin of 25 ps at global
+route. Placed +15.6 ps, clock tree +10.3 ps with hold +0.7 ps, where
+``tile-route-3`` had -3.9, -2.5 and -1.9. Detailed routing was still
+running when this table was written.
 
 Records: `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,

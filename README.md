@@ -21,6 +21,7 @@ router band along the spine edge, and the clock nets.*
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, partition | 0.943 ns, setup and hold met | setup -6.1 ps (2 endpoints), hold -1.4 ps at FF (2 endpoints), sign-off on the routed GDS | `tile-route-3` |
+| core clock at SS, partition, next netlist | | setup +17.4 ps, hold +6.9 ps at global route (flow estimate) | `tile-route-4` |
 | core clock at SS, quad | 0.943 ns | setup -16.8 ps at global route on the routed partition's views, all on feed-through inputs into the partitions; the top's own paths +11.9 ps; hold +11.7 ps | `quad-route-3` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
