@@ -59,20 +59,17 @@ proc shapes_of_bterm {bterm} {
   return $shapes
 }
 
+# A partition pin is one rectangle, so its box in the quad is the
+# terminal's bounding box, on each layer that the pin uses
 proc shapes_of_iterm {iterm} {
-  set shapes {}
-  set transform [odb::dbTransform]
-  $transform setOrient [[$iterm getInst] getOrient]
-  lassign [[$iterm getInst] getLocation] x y
-  $transform setOffset [odb::Point $x $y]
+  set box [$iterm getBBox]
+  set layers {}
   foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      $transform apply $rect
-      lappend shapes [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    foreach geometry [$mpin getGeometry] {
+      lappend layers [[$geometry getTechLayer] getName]
     }
   }
-  return $shapes
+  return [lmap layer [lsort -unique $layers] {list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 }
 
 proc overlap {a b} {
@@ -119,7 +116,7 @@ if {[llength $wired] == 0} {
 
 # PARTITION PORT BUFFERS
 # In the partition's routed netlist each of those ports meets exactly one
-# cell, a buffer.
+# cell, a buffer or a delay cell that hold repair put in its place.
 set stream [open $tile_netlist]
 set text [read $stream]
 close $stream
@@ -146,7 +143,7 @@ foreach port [dict keys $tile_ports] {
     continue
   }
   set masters [dict get $loads $port]
-  if {[llength $masters] != 1 || ![string match BUF* [lindex $masters 0]]} {
+  if {[llength $masters] != 1 || ![regexp {^(BUF|HB)} [lindex $masters 0]]} {
     lappend unbuffered "$port ($masters)"
   }
 }
