@@ -16,8 +16,9 @@ The clock stage names each delay chain after the path of its clock gate,
 and for the sliced injector gates that path kept the database's escaping
 backslashes (``clock_delay_injector_g_slice\_0\_inject_gate_0``). The
 names now drop them (3303869). Make deleted the routed database with the
-failed stage, so the quad runs again from the clock stage, with the clock
-report's fix below; its figures are not in yet. The first run on routed views had the same purpose
+failed stage, so the quad ran again from the clock stage, with the clock
+report's fix below and the flow of commit 3303869, and came to the same
+figures up to global route. The first run on routed views had the same purpose
 (``quad-route-2``, on views of the partition's detailed-route database) and
 stopped in the clock stage:
 
@@ -37,7 +38,16 @@ stage                  WNS ps   TNS ps   hold    overflow  cells
 detailed placement     +69.4    0        (ideal) n/a       12,010
 clock                  +7.5     0        +9.2    n/a       n/a
 global route           -16.8    -135.9   +11.7   0         14,128
+detailed route         -36.4    -1192.0  +7.8    0 DRC     14,128
 =====================  =======  =======  ======  ========  ======
+
+Detailed routing took 33 minutes each time. Its slack is on the flow's
+own extraction, with the partition's final timing views. The worst
+endpoints after detailed routing are APB registers reached from
+``scan_en`` (-36.4 ps on ``apb_descriptor[41]``). The flow's constraints
+leave ``scan_en`` free so that shift paths get hold repair, while the
+sign-off modes hold it at 0 or 1, so these paths are to be read again at
+sign-off before any repair.
 
 Against the first routed quad (``quad-route-1``, on the partition's placed
 views), placement moved from -29.3 ps to +69.4 ps and hold at global
@@ -69,3 +79,26 @@ the partition too. The top's own paths have +11.9 ps. The partition's
 registers stand 8.1 ps ahead of the top's mean at SS, and the port
 budgets count from the top's mean, so each feed-through input loses those
 8 ps as well.
+
+Feed-through ports
+------------------
+
+``scripts/check_feedthroughs.tcl`` ran on this run's final database and on
+the partition's routed netlist of ``tile-route-3``:
+
+.. code-block:: text
+
+   PASS  feedthrough_pins       5464 ports stand on the one partition pin of their net, on its layer
+   PASS  feedthrough_wires      5464 ports reach their partition pin with no top-level wire
+   PASS  port_buffers           1366 partition ports behind feed-through ports each meet one buffer
+
+Its first run failed port_buffers on 510 partition ports whose one cell is
+a hold delay cell (``HB4xp67``), which the partition's hold repair put in
+front of the port buffer's place. The rule now takes a delay cell as the
+port's buffer. On the damaged copies (a port moved 2 um off its pin, an
+inverter in place of a port buffer) it fails feedthrough_pins and
+port_buffers, each on the one damaged item.
+
+Not run at this stop: the quad's whole sign-off, flat timing and the
+quad's scan shift simulation. The quad's flow went on from here within
+``make signoff`` and stopped with the session.

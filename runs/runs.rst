@@ -18,7 +18,7 @@ quad-route-1     c9e27ad   wml_quad  GDS, sign-off   -54.1 (6)   -115.1   -126  
 tile-route-2     2686dec   wml_tile  global route    +12.9 (7)   0        -2.4   0         n/a  3,765 um2 cells, 127.9 x 128.0 um
 tile-route-3     67460c2   wml_tile  GDS, sign-off   -6.1 (8)    -11.4    -1.4   0         0    4,040 um2 cells, 127.9 x 128.0 um
 quad-route-2     91dec3d   wml_quad  clock (9)       n/a         n/a      n/a    n/a       n/a  stopped: CTS-0056
-quad-route-3     4aeb2b9   wml_quad  detailed route  -16.8 (10)  -135.9   +11.7  0         n/a  1,683 um2 cells, 266.8 x 307.8 um
+quad-route-3     3303869   wml_quad  final           -36.4 (10)  -1192.0  +7.8   0         0    1,683 um2 cells, 266.8 x 307.8 um
 tile-route-4     f7449ae   wml_tile  global route    +17.4 (11)  0        +6.9   0         n/a  4,012 um2 cells, 127.9 x 128.0 um
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
@@ -55,12 +55,14 @@ at the end of the session.
 its ECO stage ended. The clock stage stopped on the sliced injector gates'
 escaped net names; the run was then left for ``quad-route-3``.
 
-(10) At global route, on the routed partition's final views. Placed +69.4
-ps, clock +7.5 ps with hold +9.2 ps. The worst paths are the partition's
-own clock-gate enable paths from its outer north-south link. Detailed
-routing ended at zero violations, and the stage then stopped reading its
-own SPEF (STA-1670), so the database was lost and the quad runs again from
-the clock stage.
+(10) After detailed routing, on the flow's extraction and the routed
+partition's final views. Placed +69.4 ps, clock +7.5 ps with hold +9.2
+ps, global route -16.8 ps with hold +11.7 ps; the worst paths at global
+route are the partition's own clock-gate enable paths from its outer
+north-south link. The first detailed route stopped reading its own SPEF
+(STA-1670) and its database was lost; the figures are from the rerun,
+whose clock stage and later take the flow of 3303869 on the synthesis and
+placement of 4aeb2b9, which those commits leave unchanged.
 
 (11) With the input buffers' clock-gate enables free of the route decode,
 the arbiters' constant order tables and a slew margin of 25 ps at global

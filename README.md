@@ -22,7 +22,7 @@ router band along the spine edge, and the clock nets.*
 |---|---|---|---|
 | core clock at SS, partition | 0.943 ns, setup and hold met | setup -6.1 ps (2 endpoints), hold -1.4 ps at FF (2 endpoints), sign-off on the routed GDS | `tile-route-3` |
 | core clock at SS, partition, next netlist | | setup +17.4 ps, hold +6.9 ps at global route (flow estimate) | `tile-route-4` |
-| core clock at SS, quad | 0.943 ns | setup -16.8 ps at global route on the routed partition's views, all on feed-through inputs into the partitions; the top's own paths +11.9 ps; hold +11.7 ps | `quad-route-3` |
+| core clock at SS, quad | 0.943 ns | setup -16.8 ps at global route, every miss a feed-through input into the partitions, the top's own paths +11.9 ps; after detailed routing -36.4 ps on the flow's constraints, worst on `scan_en` into APB registers, which the flow leaves free and sign-off's modes hold constant; hold +7.8 ps | `quad-route-3` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
 | partition utilization | 53% | 53% at floorplan, 54.9% placed, 60.6% routed | `tile-route-3` |
@@ -36,7 +36,7 @@ router band along the spine edge, and the clock nets.*
 | A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, costs 166 to 184 ps | `make a1-plan` on copies of `tile-route-1` |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.75% VDD, 0.84% VSS | `tile-route-3` |
 | power | | partition 38.3 mW, quad 78.4 mW (estimates: typical-only SRAM views) | `tile-route-3`, `quad-route-1` |
-| sign-off | SIGNOFF PASS at both levels | not signed off: partition open on slack, clocks, electrical, ir and record, with 23 checks passing on their items (size, rtl, equiv, gatesim and structure on a second run); the quad of `quad-route-3` was still routing when these figures were taken | `tile-route-3` |
+| sign-off | SIGNOFF PASS at both levels | not signed off: partition open on slack, clocks, electrical, ir and record, with 23 checks passing on their items (size, rtl, equiv, gatesim and structure on a second run); the quad of `quad-route-3` reached its final database, not yet signed off | `tile-route-3` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -68,7 +68,8 @@ A1 sign-off runs.
 The quad's link and PE ports stand on the partitions' own pins at the
 block's edge, so those nets carry no top-level wire and their port buffer
 is the partition's own. `make check-feedthroughs-quad` checks both on the
-routed quad and the partition's routed netlist.
+routed quad and the partition's routed netlist; it passed on run
+`quad-route-3` (5,464 ports) and failed on its damaged copies.
 
 ## Tools
 
