@@ -14,6 +14,13 @@ set core [at_mean_arrival clk]
 port_budget $core 390 390 link_outer_*
 port_budget $core 440 440 pe_*
 
+# A neighbor quad's launching register has a clock tree of its own, so no
+# common path cancels the 5% derates on the quad's clock latency, about 440 ps
+# at SS at these registers: 44 ps. The registers behind the outer links also
+# spread about 20 ps around the quad's mean arrival. The outer link inputs
+# therefore hold against data 65 ps ahead of the budget's zero.
+set_input_delay {*}$core -min -65 [get_ports -filter "direction == input" link_outer_*]
+
 # INNER LINKS
 port_budget $core 220 720 link_inner_ew_*
 port_budget $core 230 720 link_inner_ns_*

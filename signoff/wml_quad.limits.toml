@@ -73,3 +73,8 @@ macro_mw = { fakeregfile_128x64 = 2.0, fakeram7_64x28 = 1.0 }
 [[goal]]
 figure = "bench_tile_flits_per_cycle"
 min = 0.99
+
+# The outline at RTL freeze: four partitions at 53% utilization, the channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 82109

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
+
+# The outline at RTL freeze: 53% utilization of the partition's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 16422

@@ -21,9 +21,10 @@ read_extracted $input_spef
 
 # Sign-off reads slew and capacitance at every corner, and slack against
 # zero. The margins cover the difference between this extraction and
-# sign-off's own.
+# sign-off's own, and hold keeps the 4 to 6 ps by which flat timing reads
+# paths inside the partition worse than the partition alone.
 set setup_margin_ps 5
-set hold_margin_ps 3
+set hold_margin_ps 6
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
