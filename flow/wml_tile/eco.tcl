@@ -132,29 +132,42 @@ report_state "after threshold swaps"
 
 # DELAY CELLS
 # A hold miss that the swaps leave is on cells that are L already, such as
-# a scan input into its chain's first flop. It takes a delay cell in front
-# of its endpoint where the endpoint's setup slack can pay for one. Those
-# cells need new wires, so only then is the database rerouted.
-# HB1xp67 adds up to about 26 ps at SS on a short net. The endpoints are
-# named first, since asking a pin for its setup slack retimes the design and
-# leaves the path objects stale.
-set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
-set delay_setup_ps 30
-set hold_endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 \
+# a scan input into its chain's first flop, or on a net that also feeds a
+# setup-critical path, where repair's buffers would cost that path: run
+# tile-route-7 left four outer-link flit bits 70 ps short at FF after its
+# repairs, on nets that also feed the head's route decode. Such an endpoint
+# takes delay cells right in front of its pin, in rounds, each cell picked
+# by what is still missing, while its own setup slack pays for them. Those
+# cells need new wires, so only then is the database rerouted. At SS an
+# HB1xp67 adds up to about 26 ps, an HB2xp67 about 40 and an HB4xp67 about
+# 60. The endpoints are named first, since asking a pin for its setup slack
+# retimes the design and leaves the path objects stale.
+set delay_cost {HB1xp67 30 HB2xp67 45 HB4xp67 70}
+proc delay_cell_for {missing} {
+  if {$missing > 30} {
+    return HB4xp67
+  } elseif {$missing > 15} {
+    return HB2xp67
+  }
+  return HB1xp67
+}
+set hold_endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 2000 \
   -endpoint_path_count 1 -slack_max [expr {double($hold_margin_ps)}]] {
   get_full_name [get_property $path endpoint]
 }]
 set hold_pins {}
 foreach name $hold_endpoints {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && [get_property $pin slack_max] > $delay_setup_ps + $setup_margin_ps} {
+  if {[llength $pin] == 1 && [get_property $pin slack_max] > [dict get $delay_cost HB1xp67] + $setup_margin_ps} {
     lappend hold_pins $name
+    set extracted_slack($name) [get_property $pin slack_min]
   }
 }
-puts "eco: [llength $hold_pins] hold endpoints take a delay cell"
+puts "eco: [llength $hold_pins] hold endpoints take delay cells"
 
 set changed_nets {}
 set violations 0
+set count 0
 if {[llength $hold_pins] > 0} {
   # Pins with their cells' masters and places, to find the nets that change
   proc cell_key {inst} {
@@ -188,17 +201,38 @@ if {[llength $hold_pins] > 0} {
   global_route -start_incremental
   estimate_parasitics -placement
   set dbu [$block getDbUnitsPerMicron]
-  unset_dont_use $delay_cell
-  set count 0
+  set delay_masters [lmap {cell cost} $delay_cost {lindex [get_lib_cells */${cell}_ASAP7_75t_L] 0}]
+  unset_dont_use $delay_masters
+
+  # Each cell is chosen by the extracted slack plus what the cells so far
+  # have added on the estimate, since the estimate alone reads these short
+  # nets several picoseconds away from the extraction
   foreach name $hold_pins {
-    set pin [get_pins $name]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    incr count
+    set estimated_start($name) [get_property [get_pins $name] slack_min]
   }
-  set_dont_use $delay_cell
+  for {set round 0} {$round < 5} {incr round} {
+    set inserted 0
+    foreach name $hold_pins {
+      set pin [get_pins $name]
+      set gained [expr {[get_property $pin slack_min] - $estimated_start($name)}]
+      set missing [expr {$hold_margin_ps - $extracted_slack($name) - $gained}]
+      set cell [delay_cell_for $missing]
+      if {$missing <= 0 || [get_property $pin slack_max] < [dict get $delay_cost $cell] + $setup_margin_ps} {
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_L] 0] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      incr count
+      incr inserted
+    }
+    if {$inserted == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set_dont_use $delay_masters
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -264,7 +298,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [report_path eco_electrical.rpt]
 report_stage_summary [file rootname [file tail $::env(OUTPUT)]] \
   [list "eco: [dict get $swaps slew] slew, [dict get $swaps setup] setup and [dict get $swaps hold] hold threshold swaps" \
-    "eco: [llength $hold_pins] delay cells, [llength $changed_nets] nets rerouted" \
+    "eco: $count delay cells at [llength $hold_pins] endpoints, [llength $changed_nets] nets rerouted" \
     "router violations $violations"]
 if {$violations > 0} {
   error "eco: $violations router violations, see $drc_report"
