@@ -32,7 +32,7 @@ QUAD_ENV = THREADS=$(QUAD_THREADS) REPORT_DIR=$(QUAD)/reports SDC=$(QUAD_SDC) \
   TILE_LEF=$(QUAD_TILE_LEF) TILE_LIB=$(QUAD_TILE_LIB) TILE_FAST_LIB=$(QUAD_TILE_FAST_LIB) \
   INPUT=$| OUTPUT=$@
 
-.PHONY: synth-quad floorplan-quad place-quad clock-quad global-route-quad route-quad final-quad \
+.PHONY: synth-quad floorplan-quad place-quad clock-quad global-route-quad route-quad eco-quad final-quad \
   gds-quad figures-quad
 synth-quad: $(QUAD)/1_synth.v
 floorplan-quad: $(QUAD)/3_power.odb
@@ -40,6 +40,7 @@ place-quad: $(QUAD)/placed.odb $(QUAD)/placed.png
 clock-quad: $(QUAD)/8_clock.odb
 global-route-quad: $(QUAD)/9_global_route.odb
 route-quad: $(QUAD)/10_detail_route.odb
+eco-quad: $(QUAD)/10_eco.odb
 final-quad: $(QUAD)/final.odb $(QUAD)/final.gds $(QUAD)/final.png figures-quad
 gds-quad: $(QUAD)/final.gds
 
@@ -132,12 +133,21 @@ $(QUAD)/10_detail_route.stamp: $(QUAD)/9_global_route.stamp FORCE
 $(QUAD)/10_detail_route.odb: $(QUAD)/10_detail_route.stamp | $(QUAD)/9_global_route.odb
 	$(call openroad,flow/wml_quad/detail_route.tcl,$(QUAD)/logs/10_detail_route.log,$(QUAD_ENV))
 
+# ECO ON THE ROUTED DATABASE
+# Threshold swaps, then delay cells at the hold misses that remain, with
+# only the changed nets rerouted
+$(QUAD)/10_eco.stamp: $(QUAD)/10_detail_route.stamp FORCE
+	$(call stamp,$< $(QUAD_TCL) $(QUAD_SDC_FILES) flow/wml_quad/eco.tcl,$(QUAD_THREADS))
+
+$(QUAD)/10_eco.odb: $(QUAD)/10_eco.stamp | $(QUAD)/10_detail_route.odb
+	$(call openroad,flow/wml_quad/eco.tcl,$(QUAD)/logs/10_eco.log,$(QUAD_ENV))
+
 # FILL AND HAND-OFF FILES
 # The stage also writes 11_final.def, .v and .spef beside the database
-$(QUAD)/11_final.stamp: $(QUAD)/10_detail_route.stamp FORCE
+$(QUAD)/11_final.stamp: $(QUAD)/10_eco.stamp FORCE
 	$(call stamp,$< $(QUAD_TCL) $(QUAD_SDC_FILES) flow/wml_quad/final.tcl,$(QUAD_THREADS))
 
-$(QUAD)/11_final.odb: $(QUAD)/11_final.stamp | $(QUAD)/10_detail_route.odb
+$(QUAD)/11_final.odb: $(QUAD)/11_final.stamp | $(QUAD)/10_eco.odb
 	$(call openroad,flow/wml_quad/final.tcl,$(QUAD)/logs/11_final.log,$(QUAD_ENV))
 
 $(QUAD)/final.odb: $(QUAD)/11_final.odb
