@@ -240,7 +240,15 @@ utilization after placement                            55.0%
 The crossbar takes about 40% of the partition's cells, and each input
 buffer about 6%. The planned size of a partition is therefore corrected to
 22,000 placed cells on a 128 x 128 um outline; the specification's 26,000
-was an estimate before the RTL existed.
+was an estimate before the RTL existed. Hold repair and the ECO stage add
+about a quarter after placement: the signed-off partition of run
+``tile-route-6`` has 16,417 synthesized and 27,218 placed cells.
+
+The sign-off limits give each level a cell count of twice the
+specification's estimate, 52,000 for the partition and 28,000 for the top.
+That count is a ceiling and not a plan, since synthesis settings alone move
+a count by half. Sign-off holds the synthesized netlist to 1.5 times the
+ceiling (78,000 and 42,000 cells), and both levels stay well inside it.
 
 * The four SRAMs stand along the north edge as two mirrored pairs, one pair
   per bank, whose pin edges face one 12 um pin channel between them. The pairs are
@@ -314,7 +322,9 @@ grown from 50 um to 51.816 um on the row grid for the same reason.
 The spine's placement area is about 10,850 um2 (13,760 um2 less the register
 files, the queue SRAMs and the keep-out with its halo). The first synthesis
 of the top's own logic gave 7,261 cells (run ``tile-place-ci``), half of the
-specification's estimate. The estimate of 14,000
+specification's estimate, and the signed-off top of run ``quad-route-6`` has
+7,161 synthesized and 12,202 placed cells, hold buffers, spares, taps and
+port buffers included. The estimate of 14,000
 cells, about 1,830 um2 (estimate), fill 17% of it, because the spine's height
 is set by its pins and register files rather than by its logic.
 

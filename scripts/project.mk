@@ -95,10 +95,11 @@ signoff-scripts: final-tile final-quad
 
 # SPARE CELLS AND THRESHOLD SHARE
 # Each check runs on its database, then on a copy with one fault of each
-# kind, where it must fail on exactly the rules named. The spare check needs
-# a built clock tree, and the share is a target of the routed design.
-SPARES_TILE_DB ?= $(TILE)/8_clock_tree.odb
-SPARES_QUAD_DB ?= $(QUAD)/8_clock.odb
+# kind, where it must fail on exactly the rules named. Both read the
+# signed-off database: the spare check needs a built clock tree, and the
+# share is a target of the routed design.
+SPARES_TILE_DB ?= $(TILE)/final.odb
+SPARES_QUAD_DB ?= $(QUAD)/final.odb
 TARGETS_TILE_DB ?= $(TILE)/final.odb
 TARGETS_QUAD_DB ?= $(QUAD)/final.odb
 
