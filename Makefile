@@ -6,6 +6,7 @@ include flow/wml_tile/rules.mk
 include scripts/project.mk
 include scripts/dft.mk
 include eco/a1/rules.mk
+include flow/handoff.mk
 
 .PHONY: all
 all: place-tile views-tile
