@@ -356,7 +356,8 @@ offset   name          access  domain  fields
                                        reads 0
 0x00C    ADDR_BASE     RW      APB     [6:0] address bits 39 to 33
 0x010    STATUS        RO      core    [6:0] occupancy, [7] full, [8] idle,
-                                       [16] reserved (reads 0, see A1)
+                                       [16] reserved in A0 (reads 0), in A1
+                                       the AXI4 error flag (W1C, see A1)
 0x014    COMPLETION    RO      core    [15:0] descriptors retired (wraps),
                                        [21:16] tag of the last retired,
                                        [22] its error
@@ -407,27 +408,55 @@ offset   name          access  domain  fields
 STATUS bit 16 in revision A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision A1 turns the reserved STATUS bit 16 into a sticky flag, set on
-``clk`` by a beat with ``axi_rvalid``, ``axi_rready`` and ``axi_rresp[1]`` set
-(SLVERR or DECERR) and cleared by writing 1 to bit 16. The flag crosses to
-``pclk`` through a two-flop synchronizer, and the clear crosses to ``clk``
-through another.
+Revision A1 turns the reserved STATUS bit 16 into a sticky flag for AXI4
+error responses. The flag is a core register. A beat with ``axi_rvalid``,
+``axi_rready`` and ``axi_rresp[1]`` set (SLVERR or DECERR) sets it. A write
+to STATUS with bit 16 at 1 that completes without ``apb_pslverr`` clears it.
+A write with bit 16 at 0 has no effect, and the other STATUS bits ignore
+writes as in A0. The clear crosses to ``clk`` and the flag crosses to
+``pclk``, each through a two-flop synchronizer, and a read returns the
+``pclk`` copy. In A0 the bit is reserved and reads 0.
 
-=====================  ==========================================================
-event                  effect on a read of STATUS[16]
-=====================  ==========================================================
-error beat             reads 1 in a transfer whose setup phase starts three
-                       ``pclk`` cycles or more after the beat
-write of 1 to bit 16   the first transfer after the write may still read 1, and
-                       the second reads 0
-write of 0 to bit 16   no effect
-error beat within one  may be cleared with the earlier error
-``pclk`` cycle after
-a clearing write
-core reset             clears the flag
-APB reset              reads 0 until two ``pclk`` edges after the release, then
-                       the flag
-=====================  ==========================================================
+Edges are counted from an event, the first edge after it being edge 1. W is
+the ``pclk`` edge at which the clearing write completes (``apb_pready``
+sampled at 1). A transfer set up from ``pclk`` edge P has its setup phase in
+the cycle after P, so without a wait state it samples STATUS at edge P + 1.
+Back-to-back transfers after the write are set up from W, W + 2 and so on.
+
+=================  ====================================  ======================================
+event              flag (``clk``)                        STATUS[16] (``pclk``)
+=================  ====================================  ======================================
+error beat         set at the edge that takes the beat   1 in transfers set up from the second
+                                                         edge after the beat, the old value in
+                                                         those set up from the first
+clearing write     cleared at every edge from the third  0 in transfers set up from W + 2, the
+                   after W through the second after      old value in those set up from W and
+                   W + 1                                 W + 1
+core reset alone   cleared at the first edge after       ``apb_pslverr`` while the APB side
+                   ``rst_n`` falls                       sees the core reset, then 0
+APB reset alone    kept, and still set by error beats    0 in transfers set up before the
+                                                         fourth edge after ``presetn`` rises,
+                                                         then the flag
+=================  ====================================  ======================================
+
+An error beat and the clear can meet at one ``clk`` edge. The error wins at
+that edge, but the clear acts again at the next edge while it is in force.
+An error beat taken before the second ``clk`` edge after W + 1 is therefore
+cleared with the errors before it, and one taken at that edge or later
+stays. A beat cleared this way can show in STATUS[16] in one transfer
+before the clear removes it.
+
+* After an APB reset the ``pclk`` copy starts again from 0, so the first
+  transfer after the release, which waits for the reset to end, reads 0 even
+  when the flag is set.
+* A clearing write cut short by an APB reset in its setup phase has no
+  effect. One cut short in its last cycle, after ``apb_pready`` has risen,
+  may clear the flag.
+* The figures hold for synchronizers whose first stage takes a new value at
+  the first edge after it changes. In silicon that stage may resolve one
+  edge later. This adds one ``pclk`` edge to the error beat's figure and one
+  ``clk`` edge to the end of the clear, and leaves the clearing write's
+  ``pclk`` figure as it is, since the flag has settled long before W + 1.
 
 Descriptors and fetching
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ The change
 
 The RTL change is ``eco/a1/rtl.patch``. It applies to a copy of ``rtl/``, and
 ``rtl/`` itself stays as frozen, so that make still rebuilds A0.
-``eco/a1/tb.patch`` moves the bench's STATUS checks to A1.
+``eco/a1/tb.patch`` adds the bench's tests of both changes and moves its
+STATUS checks to A1 (see "What was run").
 
 Partition (``wml_allocator``). A unicast head's candidacy ignores the
 reservation, and while any unicast head is a candidate no multicast head is
@@ -46,25 +47,29 @@ over a clear in the same cycle. ``wml_apb_regs`` holds ``error_clear`` for one
 without ``apb_pslverr``. ``u_error_clear_sync`` brings it into ``clk`` and
 ``u_fetch_error_sync`` brings the flag to ``pclk``, both ``wml_sync2``.
 
-STATUS bit 16 in A1, as the interface specification will give it:
+STATUS bit 16 in A1 behaves as the interface specification gives it
+("STATUS bit 16 in revision A1"), with figures counted in edges. The A1
+bench measures each of them from the ports:
 
-=====================  ==========================================================
-event                  effect on a read of STATUS[16]
-=====================  ==========================================================
-error beat             reads 1 in a transfer whose setup phase starts three
-                       ``pclk`` cycles or more after the beat
-write of 1 to bit 16   the first transfer after the write may still read 1, and
-                       the second reads 0 (the clear reaches the flag within
-                       four ``clk`` cycles, and the copy follows two ``pclk``
-                       edges later)
-write of 0 to bit 16   no effect, and the other STATUS bits ignore writes as
-                       in A0
-error beat while the   an error response that arrives within one ``pclk``
-clear is in force      cycle after the clearing write can be cleared with it
-core reset             clears the flag
-APB reset              reads 0 until two ``pclk`` edges after the release, then
-                       the flag
-=====================  ==========================================================
+====================================  ========================================  =====  ========
+``FIGURE`` of ``make a1-bench``       first edge from which                     spec   measured
+====================================  ========================================  =====  ========
+``a1_flag_set_pclk_edges``            a transfer set up after an error beat     2      2
+                                      reads 1 (``pclk``)
+``a1_flag_clear_to_read_pclk_edges``  a transfer set up after the clearing      2      2
+                                      write's last edge reads 0 (``pclk``)
+``a1_flag_kept_clk_edges``            an error beat after the clear's next      2      2
+                                      ``pclk`` edge stays set (``clk``)
+``a1_flag_apb_reset_pclk_edges``      a transfer set up after ``presetn``       4      4
+                                      rises reads the flag (``pclk``)
+====================================  ========================================  =====  ========
+
+The last figure means that the first STATUS read after an APB reset returns
+0 with the flag set, because the ``pclk`` copy restarts from 0 with the APB
+reset. A clearing write that an APB reset cuts short in its last cycle,
+after ``apb_pready`` has risen, still clears the flag, because the clear
+pulse register has no reset and samples the write before the reset reaches
+``apb_pready``. The specification allows both outcomes there.
 
 
 Partition patch
@@ -319,16 +324,46 @@ What was run
   reservation term of another input it fails ``candidate_a1`` as well. The
   proof passes on all three databases, and the moved ``request`` input fails
   it on each.
-* ``make a1-bench``: all twelve runs pass on the patched copy, with
-  ``FIGURE tile_flits_per_cycle`` 0.9945 as in A0. In ``test=crossing`` the
-  multicast now waits 1,115 cycles behind the crossing unicast streams
-  (26 in A0), which the new rule allows.
-* ``python3 -m pytest tests``: the reference model's A1 gives north to the
-  injection unicast in the cycle when east frees, where A0 gives it to the
-  reserving west multicast. Two tests of the earlier A1 rule fail
-  (``test_crossing_streams_bounded_wait_in_a1`` and
-  ``test_side_streams_bounded_wait_in_a1``), since under the present rule
-  the unicast streams hold the multicast back for as long as they last.
+* ``make a1-bench``: all twelve runs pass on the patched copy, in about
+  10 s together (``test=crossing`` 3.9 s), with ``FIGURE
+  tile_flits_per_cycle`` 0.9945 as in A0. In ``test=crossing`` the
+  multicast now waits 1,115 cycles behind the crossing unicast streams (26
+  in A0), which the new rule allows. The bench may have no more than twelve
+  runs, so the A1 tests sit in the four runs that they belong to:
+
+  - ``test=crossing``: unicast first at every output that two inputs of a
+    tile can use (42 cases: local, north and south at every tile, east and
+    west at the root, each usable input holding the output in turn, with
+    the multicast first in the search), and review case S3 at every tile
+    (8 cases, the reserved free output being local or the column link). The
+    bank or the outer link beyond the contested output checks the order.
+  - ``test=axi_errors``: the flag's set and clear-to-read figures, an error
+    beat inside the clearing write, and eight beats around the end of the
+    clear.
+  - ``test=core_reset``: ``rst_n`` alone while error beats arrive, a STATUS
+    read in the first ``pclk`` cycle after the release (``apb_pslverr``),
+    then the flag at 0, set and cleared again.
+  - ``test=apb_reset``: ``presetn`` alone with reads from the first cycle
+    after the release, an error beat during the APB reset, clearing writes
+    cut short in the setup phase and in the last cycle, and a clearing
+    write in the first cycle after the release.
+
+* The patched bench on the A0 RTL (a scratch copy of ``rtl/`` with
+  ``eco/a1/tb.patch`` alone): eight runs pass and four fail, each on A1
+  tests. ``test=crossing`` fails all 50 contest cases and both root cases,
+  ``test=axi_errors`` 13 checks, ``test=core_reset`` 2 and
+  ``test=apb_reset`` 5. On copies of the A1 RTL with one part of the change
+  undone, the bench fails as well: with candidacy through the reservation
+  again all 50 contest cases fail, without the multicast mask the 42
+  unicast-first cases fail, and with the clear winning over an error beat
+  ``a1_flag_kept_clk_edges`` becomes 3.
+* ``python3 -m pytest tests``: all 21 tests pass. The reference model's A1
+  gives north to the injection unicast in the cycle when east frees, where
+  A0 gives it to the reserving west multicast. The model now has the A1
+  flag (its memory answers an error window with SLVERR or DECERR), and five
+  tests hold it to the figures above. Copies of the model with the clear
+  winning, a one-edge copy or the flag in A0 each fail one or two of them.
+  The model has no resets, so only the bench checks the flag's resets.
 * The Murphi allocation model with the A1 rule (see the protocol models
   note): no multicast head is granted an output that a unicast head asks for
   in the same cycle, and with multicast heads alone the wait is bounded at

@@ -30,6 +30,11 @@ REG_COMPLETION = 0x014
 REG_IRQ_ENABLE = 0x018
 REG_IRQ_STATUS = 0x01C
 
+# AXI4 READ RESPONSES
+OKAY = 0
+SLVERR = 2
+DECERR = 3
+
 
 # FLITS AND HEADS
 
@@ -532,7 +537,10 @@ class LinkSink(Part):
 # AXI4 MEMORY
 
 class AxiMemory(Part):
-    """Read slave whose data is a function of the address, with a fixed latency."""
+    """Read slave whose data is a function of the address, with a fixed latency.
+
+    Beats whose address lies in the error window answer with the error response.
+    """
 
     def __init__(self, latency):
         self.latency = latency
@@ -540,12 +548,20 @@ class AxiMemory(Part):
         self.next_free = 0
         self.first_beat_edge = None
         self.beat = None
+        self.error_window = None          # (first, last, response)
+
+    def response(self, address):
+        if self.error_window is None:
+            return OKAY
+        first, last, response = self.error_window
+        return response if first <= address <= last else OKAY
 
     def address_handshake(self, edge, address, length):
         start = max(edge + self.latency, self.next_free)
         for index in range(length):
-            self.beats.append((start + index, memory_word(address + BEAT_BYTES * index),
-                               index == length - 1))
+            beat_address = address + BEAT_BYTES * index
+            self.beats.append((start + index, memory_word(beat_address), index == length - 1,
+                               self.response(beat_address)))
         self.next_free = start + length
 
     def decide(self, edge):
@@ -595,9 +611,13 @@ class Descriptor:
 
 
 class QuadTop(Part):
-    def __init__(self, qx, qy, memory, inject_link):
+    def __init__(self, qx, qy, memory, inject_link, revision="A0"):
         self.qx = qx
         self.qy = qy
+        self.revision = revision
+        self.fetch_error = False
+        self.fetch_error_changes = [(-1, False)]
+        self.clear_edges = None           # first and last clk edge at which a clear acts
         self.memory = memory
         self.inject = inject_link
         self.queue = [None] * QUEUE_ENTRIES
@@ -722,6 +742,19 @@ class QuadTop(Part):
             self.staging_written += 1
         beat = self.memory.beat
         self.read_register = beat[1] if beat is not None else None
+
+        # A1 error flag: an error beat wins over a clear at the same edge
+        if self.revision == "A1":
+            clearing = (self.clear_edges is not None
+                        and self.clear_edges[0] <= edge <= self.clear_edges[1])
+            flag = self.fetch_error
+            if beat is not None and beat[3] & 2:
+                flag = True
+            elif clearing:
+                flag = False
+            if flag != self.fetch_error:
+                self.fetch_error = flag
+                self.fetch_error_changes.append((edge, flag))
 
         # descriptor queue
         if self.pending_push is not None:
@@ -869,7 +902,7 @@ class Quad:
         self.memory = sim.add(AxiMemory(config.axi_latency))
         inject = sim.link("inject")
         self.tiles["sw"].router.attach_input(LOCAL, inject)
-        self.top = sim.add(QuadTop(config.qx, config.qy, self.memory, inject))
+        self.top = sim.add(QuadTop(config.qx, config.qy, self.memory, inject, config.revision))
         for short, tile in self.tiles.items():
             done_out = sim.link(f"{tile.name} done out")
             tile.done_router.attach_output(LOCAL, done_out)
@@ -906,7 +939,12 @@ class Quad:
         while self.sim.edge * CLK_NS < self.apb_ns:
             self.step()
 
+    # A transfer starts no earlier than the last clk edge that the model has run.
+    def start_transfer(self):
+        self.apb_ns = max(self.apb_ns, (self.sim.edge - 1) * CLK_NS)
+
     def apb_write(self, offset, value):
+        self.start_transfer()
         self.advance_apb(1)
         error = False
         if offset == REG_DESC_LO:
@@ -924,7 +962,29 @@ class Quad:
         elif offset not in (REG_STATUS, REG_COMPLETION):
             error = True
         self.advance_apb(1)
+        if offset == REG_STATUS and value >> 16 & 1 and self.config.revision == "A1":
+            self.start_error_clear()
         return error
+
+    # The clear pulse lasts one pclk cycle from the write's last edge. Through its
+    # synchronizer it acts on the flag from the third clk edge after that pclk edge through
+    # the second clk edge after the next one.
+    def first_edge_after(self, ns):
+        return int(ns // CLK_NS) + 1
+
+    def start_error_clear(self):
+        self.top.clear_edges = (self.first_edge_after(self.apb_ns) + 2,
+                                self.first_edge_after(self.apb_ns + PCLK_NS) + 1)
+
+    # STATUS[16] is sampled at the edge that ends the setup phase, from a two-flop copy that
+    # took the flag two pclk edges earlier.
+    def error_flag_copy(self, sample_ns):
+        taken_ns = sample_ns - 2 * PCLK_NS
+        flag = False
+        for edge, value in self.top.fetch_error_changes:
+            if edge * CLK_NS < taken_ns:
+                flag = value
+        return flag
 
     def push_handshake(self):
         # Request crosses into clk, is stored at the next edge, and the acknowledge crosses back.
@@ -941,6 +1001,7 @@ class Quad:
         return accepted
 
     def apb_read(self, offset):
+        self.start_transfer()
         self.advance_apb(2)
         top = self.top
         if offset == REG_DESC_LO:
@@ -954,6 +1015,7 @@ class Quad:
         if offset == REG_STATUS:
             occupancy = top.occupancy
             value = occupancy | int(occupancy == QUEUE_ENTRIES) << 7 | int(occupancy == 0) << 8
+            value |= int(self.error_flag_copy(self.apb_ns - PCLK_NS)) << 16
             return value, False
         if offset == REG_COMPLETION:
             return top.retired | top.last_tag << 16 | top.last_error << 22, False

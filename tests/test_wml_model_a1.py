@@ -72,3 +72,84 @@ def test_multicast_follows_the_unicast_in_a1():
     assert multicast_edge > unicast_edge
     assert router.reserved_by is None
     assert all(not router.buffers[port] for port in range(model.PORTS))
+
+
+# ERROR FLAG
+
+def error_quad(revision, response=model.SLVERR, latency=40):
+    """A quad whose first eight beats of memory answer with an error response."""
+    quad = model.Quad(model.QuadConfig(revision=revision, axi_latency=latency))
+    quad.memory.error_window = (0, 8 * model.BEAT_BYTES - 1, response)
+    return quad
+
+
+def status_flag(quad):
+    return quad.apb_read(model.REG_STATUS)[0] >> 16 & 1
+
+
+def flag_set(quad):
+    assert quad.push(model.quad_descriptor(quad.config, 0, count=0))
+    assert quad.run_until(lambda: quad.top.fetch_error, 2000)
+    return quad.top.fetch_error_changes[-1][0] * model.CLK_NS
+
+
+def test_error_flag_only_in_a1():
+    for revision, flag in (("A0", 0), ("A1", 1)):
+        quad = error_quad(revision)
+        assert quad.push(model.quad_descriptor(quad.config, 1, count=7))
+        assert quad.run_until(quad.idle, 5000)
+        assert quad.apb_read(model.REG_STATUS)[0] == 1 << 8
+        assert quad.push(model.quad_descriptor(quad.config, 0, count=7))
+        assert quad.run_until(quad.idle, 5000)
+        assert quad.apb_read(model.REG_STATUS)[0] == 1 << 8 | flag << 16
+
+
+def test_error_flag_is_sticky_and_cleared_by_writing_one():
+    quad = error_quad("A1", model.DECERR)
+    assert quad.push(model.quad_descriptor(quad.config, 0, count=7))
+    assert quad.push(model.quad_descriptor(quad.config, 1, count=7))
+    assert quad.run_until(quad.idle, 5000)
+    assert status_flag(quad)
+    assert not quad.apb_write(model.REG_STATUS, 0xFFFF)
+    assert status_flag(quad)
+
+    # Back to back, the first transfer after the clear still reads the flag.
+    assert not quad.apb_write(model.REG_STATUS, 1 << 16)
+    assert [status_flag(quad) for _ in range(3)] == [1, 0, 0]
+
+
+def test_error_flag_set_latency():
+    """A transfer set up from the second pclk edge after the error beat reads the flag."""
+    for edge, flag in ((1, 0), (2, 1), (3, 1)):
+        quad = error_quad("A1")
+        beat_ns = flag_set(quad)
+        quad.apb_ns = beat_ns + model.Fraction(1, 2) + (edge - 1) * model.PCLK_NS
+        assert status_flag(quad) == flag, edge
+
+
+def test_error_flag_clear_to_read():
+    """A transfer set up from the second pclk edge after the clearing write reads 0."""
+    for edge, flag in ((0, 1), (1, 1), (2, 0), (3, 0)):
+        quad = error_quad("A1")
+        flag_set(quad)
+        quad.advance_apb(3)
+        assert not quad.apb_write(model.REG_STATUS, 1 << 16)
+        quad.advance_apb(edge)
+        assert status_flag(quad) == flag, edge
+
+
+def test_error_beat_against_a_clear():
+    """An error beat is cleared up to the first clk edge after the clear's next pclk edge.
+
+    At the second edge the beat meets the clear's last action and wins, so the flag stays.
+    """
+    for distance in range(-3, 4):
+        quad = error_quad("A1", latency=100000)
+        assert quad.push(model.quad_descriptor(quad.config, 0, count=0))
+        assert quad.run_until(lambda: quad.memory.beats, 2000)
+        assert not quad.apb_write(model.REG_STATUS, 1 << 16)
+        next_edge = quad.first_edge_after(quad.apb_ns + model.PCLK_NS)
+        _, word, last, response = quad.memory.beats[0]
+        quad.memory.beats[0] = (next_edge + distance - 1, word, last, response)
+        quad.advance_apb(4)
+        assert status_flag(quad) == int(distance >= 2), distance
