@@ -7,6 +7,7 @@ include scripts/project.mk
 include scripts/dft.mk
 include eco/a1/rules.mk
 include flow/handoff.mk
+include scripts/a1.mk
 
 .PHONY: all
 all: place-tile views-tile
