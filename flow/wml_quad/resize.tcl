@@ -12,7 +12,9 @@ estimate_parasitics -placement
 # buffer's input, which routed came out at 0.376 ns against 0.32 ns (run
 # quad-route-6). Those buffers go, and a write-data pin farther than 100 um
 # from the driver behind them takes a chain of repeaters at even steps of at
-# most 70 um, placed from the pin back to the driver.
+# most 70 um, placed from the pin back to the driver. The chain's first
+# repeater stands at the driver, since an INVx2 that drove the first step
+# itself still reached 0.379 ns routed (run quad-route-7a).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeater_cell [kit_cell BUFx4]
@@ -82,7 +84,7 @@ foreach entry $far_pins {
   lassign $entry name x0 y0 x1 y1 distance
   set steps [expr {int(ceil($distance / $repeater_step_um))}]
   set load [get_pins $name]
-  for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+  for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
     insert_buffer -buffer_cell $repeater_cell -load_pins [list $load] -location [list $x $y] \
