@@ -12,9 +12,11 @@ estimate_parasitics -placement
 # buffer's input, which routed came out at 0.376 ns against 0.32 ns (run
 # quad-route-6). Those buffers go, and a write-data pin farther than 100 um
 # from the driver behind them takes a chain of repeaters at even steps of at
-# most 70 um, placed from the pin back to the driver. The chain's first
-# repeater stands at the driver, since an INVx2 that drove the first step
-# itself still reached 0.379 ns routed (run quad-route-7a).
+# most 70 um, placed from the pin back to the driver. An INVx2 that drove
+# the first step still reached 0.379 ns routed (run quad-route-7a), and a
+# repeater beside it put 256 more cells under the west crossing, where
+# global routing then overflowed (run quad-route-7b), so a driver weaker
+# than x4 is sized up to x4 instead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeater_cell [kit_cell BUFx4]
@@ -67,6 +69,7 @@ if {[llength $placed_buffers] > 0} {
 }
 
 set far_pins {}
+set far_drivers {}
 foreach iterm [staging_data_pins] {
   set driver [net_driver [$iterm getNet]]
   if {$driver eq ""} {
@@ -77,6 +80,7 @@ foreach iterm [staging_data_pins] {
   set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   if {$distance > $repeater_reach_um} {
     lappend far_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x0 $y0 $x1 $y1 $distance]
+    lappend far_drivers [$driver getInst]
   }
 }
 set repeaters 0
@@ -84,7 +88,7 @@ foreach entry $far_pins {
   lassign $entry name x0 y0 x1 y1 distance
   set steps [expr {int(ceil($distance / $repeater_step_um))}]
   set load [get_pins $name]
-  for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+  for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
     insert_buffer -buffer_cell $repeater_cell -load_pins [list $load] -location [list $x $y] \
@@ -94,6 +98,15 @@ foreach entry $far_pins {
     incr repeaters
   }
 }
+set resized 0
+foreach inst [lsort -unique $far_drivers] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|BUF)x(\d+)_ASAP7_75t_(\w+)$} $master -> kind drive flavour] && $drive < 4} {
+    replace_cell [$inst getName] ${kind}x4_ASAP7_75t_$flavour
+    incr resized
+  }
+}
+puts "resize: $resized chain drivers sized up to x4"
 puts "resize: [llength $placed_buffers] placement buffers removed, $repeaters repeaters on\
   [llength $far_pins] staging write-data pins over $repeater_reach_um um from their drivers"
 if {[llength $far_pins] == 0 || $repeaters == 0} {
