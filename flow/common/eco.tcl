@@ -92,7 +92,7 @@ proc eco_find {kind name} {
 }
 
 # One pass: delay cells at the pins given, then only the changed nets are
-# routed again. Returns the router's violations.
+# routed again. Returns the router's violations, or -1 when no cell went in.
 proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   set block [ord::get_db_block]
   set nets_before [dict create]
@@ -123,6 +123,7 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   foreach name $pins {
     set start($name) [get_property [get_pins $name] slack_min]
   }
+  set count_before $::eco_count
   for {set round 0} {$round < 5} {incr round} {
     set inserted 0
     foreach name $pins {
@@ -150,6 +151,14 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
     estimate_parasitics -placement
   }
   set_dont_use $masters
+  if {$::eco_count == $count_before} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    puts "eco: no endpoint's setup slack pays for a cell on the estimate, so nothing is rerouted"
+    return -1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -78,8 +78,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {[llength $hold_pins] == 0} {
     break
   }
+  set result [eco_hold_pass $hold_pins $hold_margin_ps $setup_margin_ps $drc_report]
+  if {$result < 0} {
+    read_extracted [expr {$passes > 0 ? "[file rootname $::env(OUTPUT)].spef" : $input_spef}]
+    break
+  }
   incr passes
-  set violations [eco_hold_pass $hold_pins $hold_margin_ps $setup_margin_ps $drc_report]
+  set violations $result
   write_db $::env(OUTPUT)
   eco_extract $::env(OUTPUT) [file rootname $::env(OUTPUT)].spef
   report_state "after pass $pass"
