@@ -114,6 +114,18 @@ ps) and the clock offset d (20 ps), 60 ps in all:
 * ``link_outer_*``: 330 + 60 = 390 ps in and out.
 * ``pe_*``: 380 + 60 = 440 ps in and out.
 
+Hold at an outer link input counts from an outside delay of -65 ps, not 0.
+The launching register of a neighbouring quad has a clock tree of its own,
+so no common path cancels the 5% derates on the quad's clock latency, about
+440 ps at SS at these registers (44 ps), and the partition's link
+registers spread about 20 ps around the quad's mean arrival. The flat
+analysis of the quad (``make flat-timing``) read hold at these inputs
+-45.7 ps at SS and -29.3 ps at FF with a budget of 0 (run
+``quad-route-6``), where the partition alone read +15.6 ps and +14.2 ps on
+the same paths, so the flat view costs these paths about 61 ps at SS and
+43 ps at FF. The partition's hold repair therefore works to the -65 ps
+budget, and the block's own budget stays at 0.
+
 Inner ports and the top interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,39 +3,126 @@ Sequim-WML integration notes
 
 These notes are for the chiplet team that places sixteen copies of
 ``wml_quad`` on the 8 x 8 tile mesh. The ports, registers and protocols are
-in the Sequim-WML interface specification, the budgets in the Sequim-WML
-timing constraints.
+in the Sequim-WML interface specification, and the budgets in the
+Sequim-WML timing constraints. Figures name the run that gave them (see the
+table of runs).
 
-Placement on the chiplet
-------------------------
+Outline and pins
+----------------
 
-* The block is 266.760 x 307.800 um (run ``quad-place-1``). Its edges carry
-  the mesh links of the tiles behind them: north and south the north-south
-  links and the PE read ports above their tiles, east and west the
-  east-west links beside the partitions' router bands, and the west end of
-  the spine the AXI4, APB, scan, clock and reset pins.
-* Neighbouring quads abut edge to edge. A link's output pins face the
-  matching input pins of the neighbour on the same track, so the link wire
-  between two quads is a straight stub. The quad's link budget (330 ps) is
-  for that stub and the neighbour's logic together.
-* The block's own routing uses M1 to M7. The chip's straps above M7 feed the
-  block's M7 straps, which run over the whole block.
-* A 20 x 20 um keep-out at 103.38 to 123.38 x 143.90 to 163.90 um (block
-  coordinates) is left for the process monitor and thermal diode of the
-  chip's sensor map. Nothing of the block is placed or routed there.
+* The block is 266.760 x 307.800 um, with its origin at the lower left
+  corner. Routing uses M1 to M7, signals and supplies alike.
+* The four partitions stand flush with the block's outer edges, mirrored,
+  so each edge carries the links of the two tiles behind it: north and
+  south the north-south links and the PE read ports, east and west the
+  east-west links beside the partitions' router bands. AXI4, APB, scan,
+  clock, reset and position pins enter at the west end of the spine.
+* The link and PE pins of the block are the partitions' own pins at the
+  edge, with no top-level wire. The order of every partition pin (edge,
+  layer, position) is in ``doc/wml_tile_pins.csv``, written from the routed
+  partition by ``make pin-order-tile``. Matching pins of neighbouring quads
+  face each other on the same track, so a link between two quads is a
+  straight stub.
+* A 20 x 20 um keep-out at 103.38 to 123.38 x 143.90 to 163.90 um is left
+  for the process monitor and thermal diode of the chip's sensor map.
+  Nothing of the block is placed or routed there.
 
-Clocks and resets
------------------
+Port budgets
+------------
+
+=====================  ============  ============================================
+ports                  budget        counted from
+=====================  ============  ============================================
+mesh links             330 ps        the mean ``clk`` arrival at the quad's registers
+PE read ports          380 ps        the same
+AXI4 read              470 ps        the same
+APB, ``irq``           5 ns          the mean ``pclk`` arrival
+scan (shift mode)      5 ns          the mean arrival of the chain's clock
+=====================  ============  ============================================
+
+A budget is the time that the outside takes, on each side: an input's data
+may arrive that late after the mean arrival, and an output's data is there
+the budget before the next one. Hold counts from an outside delay of 0.
+
+Hold at the link ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A neighbouring quad's launching register sits on a clock tree of its own,
+so no common clock path cancels the 5% early and late derates on the two
+trees. At SS the quad's registers see about 415 ps of ``clk`` latency, so
+the derates alone part launch and capture by about 41 ps, and the
+partitions' link registers spread some 20 ps about the quad's mean.
+
+* The quad requires at its link inputs only what the budget says: data
+  change no earlier than the quad's own mean ``clk`` arrival at its
+  registers. The partition carries the rest: its outer link inputs hold
+  against data 65 ps earlier than that (Sequim-WML timing constraints,
+  "Outer ports"), and the flat analysis of the whole quad checks the sum
+  (``make flat-timing``).
+* The quad guarantees at its link outputs that data change no earlier than
+  its mean ``clk`` arrival plus the output hold slack of its sign-off.
+* Both assume that the chip delivers ``clk`` to neighbouring quads' ``clk``
+  pins at the same time. Skew between two neighbours' ``clk`` pins comes
+  straight off the hold margin of the link between them, and off the 330 ps
+  setup budget in the other direction.
+
+Clock
+-----
 
 * ``clk`` (0.943 ns) and ``pclk`` (10 ns) are asynchronous. Both enter at
-  the spine's west end. The quad's clock tree balances its own registers
-  with the partitions' insertion delay.
+  the spine's west end.
+* The top's trunk runs from the ``clk`` pin along the spine, south of the
+  keep-out, to a hub at the block's center: four BUFx12f stages and the
+  hub, about 130 ps at SS. Four equal branches (one BUFx24 each, about
+  35 ps) feed the partitions' ``clk`` pins, and the spine's own tree hangs
+  on the hub behind a delay chain that matches it to the partitions.
+* Each partition's tree adds about 250 ps at SS: a root buffer, two
+  levels, the leaf buffers, the clock gate of each buffer slice and two
+  levels behind it. The top's registers, the partitions' registers and the
+  memories are balanced to one mean arrival of about 415 ps at SS (run
+  ``quad-route-6``, flat analysis).
+* The latency could shrink by about a fifth: the trunk in fewer, larger
+  stages on M7, and one level fewer behind each slice's clock gate, which
+  drives about fifteen registers. Each 10 ps of latency saved takes 1 ps
+  off the derate margin that the partitions carry. Neither change is made.
+
+Resets
+------
+
 * ``rst_n`` is the mesh's reset: neighbour quads and the AXI4 slave must be
   reset with the same signal, because a link or an AXI4 transfer that meets
-  a reset on one side only is lost. ``presetn`` resets the APB side alone
-  and may be asserted at any time.
+  a reset on one side only is lost. Every port refuses transfers while the
+  logic behind it is in reset.
+* ``presetn`` resets the APB side alone and may be asserted at any time.
+  ``apb_pready`` stays low until the synchronized reset has released, so an
+  access in the first cycle after the reset waits rather than being lost.
+* Both assert asynchronously and release through two-flop synchronizers in
+  their own domain. In shift mode the tester holds both inactive.
 * ``quad_x`` and ``quad_y`` are straps that must not change while ``clk``
   runs.
+
+Scan and test mode
+------------------
+
+* ``scan_en`` and ``test_mode`` high select shift mode, at 100 MHz on both
+  clocks. Capture runs with functional timing and ``scan_en`` low.
+* 36 chains: ``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]`` for partition t
+  in the order sw, se, nw, ne, and ``scan_in[35:32]`` for the top, bit 35 on
+  ``pclk`` and the rest on ``clk``. Scan flops have an inverting output, so
+  a chain with an odd number of flops inverts the data. ``make
+  scan-shift-quad`` flushes every chain of the routed netlist.
+
+Power
+-----
+
+* The block's M7 straps run over the whole block, doubled over the staging
+  register files; the chip feeds them from above M7 at its strap pitch.
+* Static IR drop: 0.37% in the partition (run ``tile-route-6``) and 0.78%
+  at the top (run ``quad-route-6``), 1.155% together, which leaves 1.8% of
+  the specification's 3% to the chip's own grid.
+* Power at SS on the bench's sustained workload: 233.4 mW for the quad with
+  its four partitions (run ``quad-route-6``, an estimate, since the memories
+  have typical views only).
 
 Traffic rules
 -------------
@@ -45,28 +132,34 @@ Traffic rules
   "Deadlock rule"). The chiplet's scheduler keeps this rule with the
   completion of each descriptor (COMPLETION register or ``irq``). Quads that
   load their own tiles still run together at full rate.
+* Address base: every fetch takes bits 39 to 33 from ADDR_BASE as it stood
+  at the descriptor's push. A push with another base is refused
+  (``apb_pslverr``) while a stored descriptor still has reads to issue
+  (interface specification, "Registers").
 * Full rate needs descriptors of at least 64 data flits and an AXI4 slave
   that returns a burst's first beat within 125 cycles.
 * Links at the chiplet's edge must be tied off by the chiplet: inputs with
-  ``valid`` 0, outputs with ``ready`` 1 (no legal packet is ever routed
-  there).
+  ``valid`` 0, outputs with ``ready`` 1.
 
-Test
-----
+Revision A1
+-----------
 
-* ``scan_en`` and ``test_mode`` select shift mode. Chains:
-  ``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]`` for partition t in the order
-  sw, se, nw, ne, and ``scan_in[35:32]`` for the top (bit 35 on ``pclk``, the
-  rest on ``clk``). Scan flops have an inverting output, so a chain with an
-  odd number of flops inverts the data.
-* The block has no capture mode of its own: capture runs in functional
-  timing with ``scan_en`` 0.
+A1 is a metal-only change on A0's routed databases: at every router output
+a unicast head beats a multicast head that requests in the same cycle, and
+STATUS bit 16 becomes a sticky AXI4 error flag, cleared by writing 1
+(Sequim-WML revision A1). Pins, outline, placement, clock tree and every
+layer below V1 stay as in A0, so the integration above holds for both.
 
 Hand-off views
 --------------
 
-``make`` builds the views from the committed files. The current state is
-given in the README: the block is placed, not yet routed, so only the
-placed-partition abstract and timing views exist; GDS, SPEF, the final
-netlist and the Liberty view of the routed block follow the first routed
-run.
+``make handoff`` builds, for each revision and level, under
+``build/handoff/REV/LEVEL/``: GDS, abstract LEF, Liberty at SS, TT and FF,
+the netlist, SPEF per corner and the SDC of each mode. ``runs/handoff_a0.csv``
+and ``runs/handoff_a1.csv`` give each file's size, SHA-256 and run.
+
+What is open
+------------
+
+The state of sign-off and the open items are in the README and in
+``signoff/pending``.
