@@ -136,7 +136,18 @@ if {$level eq "wml_tile"} {
   }
   set roles {fetch_error_n fetch_error_d clear_first_n clear_first_d clear_sync_n clear_sync_d
     clear_pulse_n clear_pulse_d error_first_n error_first_d error_sync_n error_sync_d core_rst_n_n
-    apb_reset_second_n core_view_second_n read_off value_16_n prdata_16_d}
+    apb_reset_second_n core_view_second_n prdata_16_d}
+
+  # The A0 read value of bit 16 and its enable, in the form that the patch
+  # found: a NOR of inverted enable and value, or an OA21 of two value terms
+  # and the enable
+  if {[info exists tap(read_off)]} {
+    lappend roles read_off value_16_n
+    set read_16 {~(read_off | value_16_n)}
+  } else {
+    lappend roles read_on value_16_a value_16_b
+    set read_16 {read_on & (value_16_a | value_16_b)}
+  }
   set body {
   wire core_rst = ~core_rst_n_n;
   wire apb_rst = test_mode ? presetn : ~apb_reset_second_n;
@@ -150,8 +161,9 @@ if {$level eq "wml_tile"} {
   assign clear_pulse = clear_pulse_d == (register_write & select_status & apb_pwdata[16]);
   assign error_first = error_first_d == (apb_rst & ~fetch_error_n);
   assign error_sync = error_sync_d == (apb_rst & ~error_first_n);
-  assign status_16 = prdata_16_d == (~(read_off | value_16_n) | (status_read & ~error_sync_n));
+  assign status_16 = prdata_16_d == (READ_16 | (status_read & ~error_sync_n));
   }
+  set body [string map [list READ_16 $read_16] $body]
   set checks {flag clear_first clear_sync clear_pulse error_first error_sync status_16}
 }
 

@@ -76,22 +76,21 @@ set rvalid [net_with_word [port_word axi_rvalid] $axi_r_point]
 set core_rst_n_copy [net_with_word $core_rst_n $axi_r_point]
 set select_status_n [net_with_word [invert $select_status] $status_point]
 set register_write_n [net_with_word [invert $register_write] $status_point]
-set apb_in_reset [net_with_word [invert $apb_rst_n] $status_point]
+set apb_rst_n_copy [net_with_word $apb_rst_n $status_point]
 foreach {name value} [list rvalid $rvalid core_rst_n $core_rst_n_copy select_status_n $select_status_n \
-  register_write_n $register_write_n apb_in_reset $apb_in_reset] {
+  register_write_n $register_write_n apb_rst_n $apb_rst_n_copy] {
   if {$value eq ""} {
     stop "no net carries $name"
   }
   puts [format "a1 quad: %-18s on net %s" $name [plain [$value getName]]]
 }
 
-# The read data register of bit 16 takes a NOR of the read enable, which
-# other bits share in some buffered copy, and the inverted read value of
-# bit 16
+# The read data register of bit 16 takes its read value through a gate
+# with the read enable, which other bits share in some buffered copy.
+# Synthesis gives either a NOR of the enable's inverse and the inverted
+# value, or an OA21 whose OR inputs carry the value and whose B input is
+# the enable.
 set read_gate [[driver [pin_net $prdata_16_flop D]] getInst]
-if {[base_of $read_gate] ne "NOR2x1" && [base_of $read_gate] ne "NOR2xp67"} {
-  stop "apb_prdata\[16\] is driven by [base_of $read_gate], not a NOR2"
-}
 set other_inputs {}
 foreach inst [$block getInsts] {
   if {[regexp {^apb_prdata\[([0-9]+)\]\$} [plain [$inst getName]] -> bit] && $bit != 16} {
@@ -102,18 +101,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach pin {A B} {
-  set net [pin_net $read_gate $pin]
-  if {[lsearch -exact $other_inputs [word_of $net]] >= 0} {
-    set read_off $net
-  } else {
-    set value_pin $pin
-    set value_16_n $net
+proc shared {net} {
+  return [expr {[lsearch -exact $::other_inputs [word_of $net]] >= 0}]
+}
+
+switch -glob [base_of $read_gate] {
+  NOR2* {
+    set read_form inverted
+    foreach pin {A B} {
+      set net [pin_net $read_gate $pin]
+      if {[shared $net]} {
+        set read_off $net
+      } else {
+        set value_pin $pin
+        set value_16_n $net
+      }
+    }
+    if {![info exists read_off] || ![info exists value_pin]} {
+      stop "no common read enable at apb_prdata\[16\]"
+    }
+  }
+  OA21* {
+    set read_form or
+    set read_on [pin_net $read_gate B]
+    set value_16_a [pin_net $read_gate A1]
+    set value_16_b [pin_net $read_gate A2]
+    if {![shared $read_on] || [shared $value_16_a] || [shared $value_16_b]} {
+      stop "apb_prdata\[16\] has no common read enable on its OA21's B input"
+    }
+  }
+  default {
+    stop "apb_prdata\[16\] is driven by [base_of $read_gate], neither a NOR2 nor an OA21"
   }
 }
-if {![info exists read_off] || ![info exists value_pin]} {
-  stop "no common read enable at apb_prdata\[16\]"
-}
+puts "a1 quad: apb_prdata\[16\] reads its value through [base_of $read_gate]"
 
 # FLOPS
 # Three on clk by the R channel, three on pclk by the STATUS register. The
@@ -159,11 +180,28 @@ set error_next [patch_gate error_next AO22x1 [list A1 $core_rst_n_copy A2 $error
 connect_inputs fetch_error [list D $error_next]
 
 # APB SIDE
+# A netlist may hold the APB reset in one polarity only, and a spare
+# inverter then gives the other
+set apb_in_reset [net_with_word [invert $apb_rst_n] $status_point]
+if {$apb_in_reset eq "" || [nearest $status_point [net_points $apb_in_reset]] > 20.0} {
+  set apb_in_reset [patch_gate apb_in_reset INVx1 [list A $apb_rst_n_copy] a1_apb_in_reset [list $status_point]]
+}
+puts [format "a1 quad: %-18s on net %s" apb_in_reset [plain [$apb_in_reset getName]]]
+
 set status_write [patch_gate status_write NOR2x1 \
   [list A $register_write_n B $select_status_n] a1_status_write [toward $clear_pulse]]
-set clear_pulse_next [patch_gate clear_pulse_next AO22x1 [list A1 $status_write A2 $pwdata_16] \
+
+# The write data bit reaches the pulse's flop through two spare inverters.
+# Straight from its port the branch misses hold at FF by a few
+# picoseconds, since the port's data may change at the clock's mean arrival.
+set pwdata_16_n [patch_gate write_data_16_n INVx1 [list A $pwdata_16] a1_write_data_16_n \
+  [toward $clear_pulse]]
+set pwdata_16_late [patch_gate write_data_16 INVx1 [list A $pwdata_16_n] a1_write_data_16 \
+  [toward $clear_pulse]]
+set clear_pulse_next [patch_gate clear_pulse_next AO22x1 [list A1 $status_write A2 $pwdata_16_late] \
   a1_error_clear_pulse_next [toward $clear_pulse]]
 connect_inputs error_clear_pulse [list D $clear_pulse_next]
+
 set error_first_next [patch_gate error_first_next NOR2x1 \
   [list A $apb_in_reset B [qn $fetch_error]] a1_fetch_error_first_next [toward $error_first]]
 connect_inputs fetch_error_first [list D $error_first_next]
@@ -172,12 +210,21 @@ set error_sync_next [patch_gate error_sync_next NOR2x1 \
 connect_inputs fetch_error_sync [list D $error_sync_next]
 
 # STATUS[16] joins the read value of bit 16
-set status_read_n [patch_gate status_read_n OAI22x1 \
-  [list A1 $select_status_n A2 [qn $error_sync] B1 $value_16_n B2 $value_16_n] a1_read_16 \
-  [list $status_point]]
-set value_16_a1_n [patch_gate read_value_16_n INVx1 [list A $status_read_n] a1_read_16_n \
-  [toward $prdata_16_flop]]
-move_loads [list [$read_gate findITerm $value_pin]] $value_16_a1_n
+if {$read_form eq "inverted"} {
+  set status_read_n [patch_gate status_read_n OAI22x1 \
+    [list A1 $select_status_n A2 [qn $error_sync] B1 $value_16_n B2 $value_16_n] a1_read_16 \
+    [list $status_point]]
+  set value_16_a1_n [patch_gate read_value_16_n INVx1 [list A $status_read_n] a1_read_16_n \
+    [toward $prdata_16_flop]]
+  move_loads [list [$read_gate findITerm $value_pin]] $value_16_a1_n
+} else {
+  set status_value [patch_gate status_value NOR2x1 [list A $select_status_n B [qn $error_sync]] \
+    a1_status_16 [list $status_point]]
+  set value_16_a1 [patch_gate read_value_16 AO22x1 \
+    [list A1 $value_16_b A2 $value_16_b B1 $status_value B2 $status_value] a1_read_16 \
+    [toward $prdata_16_flop]]
+  move_loads [list [$read_gate findITerm A2]] $value_16_a1
+}
 
 report_patch wml_quad 30
 
@@ -249,7 +296,15 @@ foreach {role net} [list \
   core_rst_n_n [pin_net [flop_named core_rst_n] QN] \
   apb_reset_second_n [pin_net [flop_named u_apb_reset_sync.second_stage] QN] \
   core_view_second_n [pin_net [flop_named u_core_reset_view.second_stage] QN] \
-  read_off $read_off value_16_n $value_16_n prdata_16_d [pin_net $prdata_16_flop D]] {
+  prdata_16_d [pin_net $prdata_16_flop D]] {
+  puts $stream [list set tap($role) [plain [$net getName]]]
+}
+if {$read_form eq "inverted"} {
+  set read_taps [list read_off $read_off value_16_n $value_16_n]
+} else {
+  set read_taps [list read_on $read_on value_16_a $value_16_a value_16_b $value_16_b]
+}
+foreach {role net} $read_taps {
   puts $stream [list set tap($role) [plain [$net getName]]]
 }
 close $stream

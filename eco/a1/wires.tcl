@@ -1,0 +1,117 @@
+# WIRES IN A TEXT FORM
+# A net's wire as the decoder gives it, one operation a line, so that the
+# wiring routed in the scratch session can be written into the real
+# database. Paths that start at a junction are written as new paths at the
+# junction's point, as the DEF reader and the router write them.
+proc wire_operations {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set operations {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_JUNCTION {
+        lappend operations [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lappend operations [list point {*}[$decoder getPoint]]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lappend operations [list point {*}[$decoder getPoint_ext]]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend operations [list tech_via [[$decoder getTechVia] getName]]
+      } \
+      $::odb::dbWireDecoder_VIA {
+        lappend operations [list via [[$decoder getVia] getName]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        # getRect has no Tcl form, so the four offsets are read from the
+        # wire's own data at the rectangle's entry
+        set entry [$decoder getJunctionId]
+        set offsets {}
+        for {set i 0} {$i < 4} {incr i} {
+          lappend offsets [$wire getData [expr {$entry + $i}]]
+        }
+        lappend operations [list rect {*}$offsets]
+      } \
+      $::odb::dbWireDecoder_ITERM - \
+      $::odb::dbWireDecoder_BTERM {
+      } \
+      $::odb::dbWireDecoder_END_DECODE {
+        break
+      } \
+      default {
+        error "wires: [[$wire getNet] getName] has a short, virtual wire or rule, which the copy does not carry"
+      }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $operations
+}
+
+# One line a net: its name, then its operations
+proc write_wires {names file} {
+  set block [ord::get_db_block]
+  set stream [open $file w]
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    puts $stream [list $name [wire_operations $wire]]
+  }
+  close $stream
+}
+
+# Rebuilds each net's wire in the open block. A block via of the scratch
+# session must exist here under the same name.
+proc read_wires {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set stream [open $file]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name operations
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "wires: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach operation $operations {
+      set arguments [lassign $operation kind]
+      switch -- $kind {
+        path {
+          lassign $arguments layer type
+          $encoder newPath [$tech findLayer $layer] $type
+        }
+        point {
+          $encoder addPoint {*}$arguments
+        }
+        tech_via {
+          $encoder addTechVia [$tech findVia [lindex $arguments 0]]
+        }
+        via {
+          set via [$block findVia [lindex $arguments 0]]
+          if {$via eq "NULL"} {
+            error "wires: no block via [lindex $arguments 0] for $name"
+          }
+          $encoder addVia $via
+        }
+        rect {
+          $encoder addRect {*}$arguments
+        }
+      }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    incr count
+  }
+  close $stream
+  return $count
+}
