@@ -28,6 +28,11 @@ quad-route-5s    b562e24   wml_quad  GDS, sign-off   +5.0 (16)   0        +3.9  
 quad-route-5t    c11e799   wml_quad  final           +5.0 (17)   0        +11.0  0         0    1,652 um2 cells at global route
 tile-route-6     64764af   wml_tile  GDS, sign-off   +2.6 (18)   0        +3.8   0         0    3,956 um2 cells, 128.3 x 128.0 um
 quad-route-6     b562e24   wml_quad  GDS, sign-off   +5.25 (19)  0        -3.6   0         0    1,640 um2 cells, 266.8 x 307.8 um
+tile-route-7     36cfb2b   wml_tile  GDS, sign-off   +2.4 (20)   0        +4.5   0         0    4,026 um2 cells, 128.3 x 128.0 um
+quad-route-7a    8541219   wml_quad  GDS             +5.2 (21)   0        -6.4   0         0    1,601 um2 cells, 266.8 x 307.8 um
+quad-route-7b    41bc285   wml_quad  global route    (22)        n/a      n/a    3,744     n/a  stopped: GRT-0116
+quad-route-7c    c0209aa   wml_quad  detailed route  +11.4 (23)  0        -3.5   0         0    1,594 um2 cells, 266.8 x 307.8 um
+quad-route-7     36cfb2b   wml_quad  GDS, sign-off   +5.0 (24)   0        +3.3   0         0    1,519 um2 cells, 266.8 x 307.8 um
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -121,7 +126,32 @@ A1 reserve at 196.4 ps.
 hold endpoint at FF, open on parasitics, electrical and record. The
 flow's final stage read +5.2 ps and -3.6 ps.
 
-Records: `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+(20) ``make signoff`` with the partition's outer-link hold budget of
+-65 ps, sign-off's figures (SIGNOFF PASS, 29 checks). The ECO stage took
+139 threshold swaps and 15 delay cells in three passes; the flow read
++5.2 ps and +4.7 ps.
+
+(21) The quad's new ECO stage and the beat-data repeater chains, on the
+partition views of ``tile-route-6``: clock +19.1 ps with hold +10.0 ps,
+global route +9.3 ps and -3.9 ps, detailed route -3.5 ps and -8.0 ps with
+four beat-data pins over the slew limit. One ECO pass left -6.4 ps; run
+again on the same routed database with up to three passes, the stage
+closed at +5.2 ps and +5.2 ps.
+
+(22) A repeater beside each beat-data driver: 256 more cells under the west
+crossing, and global routing overflowed (3,744, on M5 and M6).
+
+(23) The chains' drivers sized up to x4 in place of that repeater: global
+route +2.6 ps and +2.6 ps, no slew violation after detailed routing.
+Stopped there.
+
+(24) The same ``make signoff`` as ``tile-route-7``, on its partition views.
+Sign-off's figures: SIGNOFF FAIL, 25 checks passing, on slew (21 pins
+over 0.32 ns after the ECO stage, 0.333 ns at worst), port skew (one spare
+flop at 65 ps) and record; the flow read +5.0 ps and +2.0 ps. Flat timing
+passes at the link inputs and misses at the top's AXI4 inputs.
+
+Records: `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.

@@ -12,39 +12,40 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-6`, made by `make
+*The quad `wml_quad` routed (run `quad-route-7`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
-clock nets. The partition alone is in
+clock nets. The partition alone (run `tile-route-7`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
 ## Targets and results
 
-Unless a row names another run, the figures come from the first whole
-`make signoff` (runs `tile-route-6` and `quad-route-6`,
-[runs/full_pass_6.rst](runs/full_pass_6.rst)).
+Revision A0. Unless a row names another run, the figures come from one
+`make signoff` at commit 36cfb2b (runs `tile-route-7` and `quad-route-7`,
+[runs/closure_7.rst](runs/closure_7.rst)). Revision A1 is not built yet
+(see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, partition | 0.943 ns, setup and hold met | setup +2.6 ps at SS, hold +3.8 ps (sign-off on the routed GDS) | `tile-route-6` |
-| core clock at SS, quad | 0.943 ns, setup and hold met | setup +5.25 ps at SS; hold -3.6 ps at FF on one endpoint (`u_fetch.busy` into a descriptor memory), met on the other 8,539 | `quad-route-6` |
+| core clock, partition | 0.943 ns at SS, setup and hold met | setup +2.4 ps at SS, hold +4.5 ps (sign-off on the routed GDS) | `tile-route-7` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +5.0 ps at SS, hold +3.3 ps at FF (sign-off on the routed GDS); every memory input pin holds by 26.6 ps or more | `quad-route-7` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
-| partition utilization | 53% | 53% at floorplan, 55.1% placed, 60.9% routed | `tile-route-6` |
+| partition utilization | 53% | 53% at floorplan, 55.1% placed | `tile-route-7` |
+| outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | `tile-route-7`, `quad-route-7` |
 | channels between partitions | at most 12 um | 10.15 um | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 1.7%, quad 0.5% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-6`, `quad-route-6` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.44%, 21.7 um; quad quad 6.94% in this run (a miss), 4.15% and 22.0 um with the smaller groups of c11e799 (`quad-route-5t`, clock stage) | `tile-route-6`, `quad-route-6`, `quad-route-5t` |
-| port skew | within 47.2 ps of the mean arrival | partition 32.4 ps, quad 20.5 ps at SS | `tile-route-6`, `quad-route-6` sign-off |
-| partition registers against the top's | balanced | partition clock pins within 1.0 ps of each other, every partition's latest register within 4.3 ps of the top's mean at SS (12.0 ps at FF) | `quad-route-6` (`make check-clock-balance-quad`) |
-| flat timing across the levels | setup and hold met | setup met in both modes; hold -45.7 ps at SS at the partitions' link inputs, where each level's own sign-off passes (see the record) | `quad-route-6` (`make flat-timing`) |
+| SLVT share | at most 35% of cells | partition 2.2%, quad 1.8% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-7`, `quad-route-7` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 4.20%, 23.3 um, 22 flops on ungated leaves (`make check-spares-quad` on the signed-off database) | `tile-route-7`, `quad-route-7` |
+| port skew | within 47.2 ps of the mean arrival | partition 31.5 ps, quad 65.0 ps at SS on one spare flop, a miss (the other 305 port registers within the bar) | sign-off |
+| flat timing across the levels | setup and hold met | setup met in both modes; hold met at the partitions' link inputs (-45.7 ps in `quad-route-6`), missed at the top's AXI4 read-data inputs, -19.0 ps at FF and -0.1 ps at SS in func, -7.4 ps at FF in shift (see the record) | `quad-route-7` (`make flat-timing`) |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | sign-off |
 | A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, costs 166 to 184 ps | `make a1-plan` on copies of `tile-route-1` |
-| A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 196.4 ps on input 4's candidate paths, more on the others | `tile-route-6` (`make check-a1-reserve-tile`) |
-| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.155% added (`make check-ir-share`) | sign-off |
-| power | | partition 38.5 mW, quad 233.4 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); quad SIGNOFF FAIL on the hold miss above, open on parasitics, electrical and record, 26 checks passing | `tile-route-6`, `quad-route-6` |
+| A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 159.3 ps on input 2's paths, a miss (196.4 ps in `tile-route-6`) | `tile-route-7` (`make check-a1-reserve-tile`) |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.155% added (`make check-ir-share`, `quad-route-6`) | sign-off |
+| power | | partition 38.4 mW, quad 232.3 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); quad SIGNOFF FAIL: 25 checks pass; electrical (slew) and clocks (port skew) fail on the misses below, slack only on two pending rows that this run made stale, record on the moved cell area and wire length (recorded since); parasitics open on its `tool:` row | `tile-route-7`, `quad-route-7` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -53,58 +54,52 @@ with a record of each.
 
 ## Status
 
-Closed: the specification, the reference model and the protocol models
-(including the four-packet deadlock case across two quads), the full RTL of
-both levels, the testbench (twelve runs, all passing, with arbitration order
-checked at every router and done output), constraints by mode, and the flow
-from synthesis to GDS at both levels, with an ECO stage on the routed
-partition that swaps thresholds, adds delay cells and reroutes. The RTL is
-frozen at commit ff0ebf0 (the plan's "RTL freeze"). `make signoff` has run
-whole once from a clean worktree (about four and a half hours).
+Closed: the specification, the reference model and the protocol models,
+the full RTL of both levels (frozen at ff0ebf0), the testbench, constraints
+by mode, and the flow from synthesis to GDS at both levels, each with an ECO
+stage on the routed database that swaps thresholds, adds delay cells in up
+to three passes and reroutes only the changed nets. The partition is signed
+off (`tile-route-7`). The partition's outer link inputs now hold against
+data 65 ps early, which closed the flat analysis's hold misses at the link
+inputs (-45.7 ps before). The quad's spares are 4.20% of its cell area, and
+its memories' input pins hold by 26.6 ps or more at either corner.
 
-The design is not signed off. The partition passes. The quad's misses
-stand in `signoff/pending` with their figures:
+The quad is not signed off. Its misses stand in `signoff/pending` with
+their figures and causes:
 
-- hold at FF, 3.6 ps on one path into a descriptor memory, whose pins need
-  50 ps of hold. The quad has no hold repair after routing yet, where the
-  partition's ECO stage adds delay cells and reroutes.
-- slew on one AXI4 beat-data net (0.376 ns against 0.32 ns). The final
-  stage now swaps such drivers to SL, which was not in this run, and that
-  is not enough for the worst of them. The global route stage's slew
-  margin is to be raised.
-- parasitics and the port-buffer rule. The quad's link and PE ports stand
-  on the partitions' own pins at the block's edge, so those 5,464 nets
-  carry no top-level wire and their port buffer is the partition's own.
-  The command reads such a net as unrouted and such a port as unbuffered,
-  still with signoff 1.6d. Both rows are marked `tool:`, and `make
-  check-feedthroughs-quad` stands in: it checks that every such port
-  stands on its partition pin with no wire and that the partition port
-  behind it meets one buffer. Four more ports, `scan_out[32]` to
-  `scan_out[35]`, were unbuffered in this run; the stitching now buffers
-  them.
-- record, since the quad had no recorded figures before this run. They
-  are now in `runs/signoff.csv`.
+- slew: one select net that a BUFx10 drives to 64 gates in the spine
+  breaks the 0.32 ns limit at its far loads (0.333 ns at FF, 0.321 ns at
+  SS), and one beat register drives 70 um to its beat-data chain (0.328 ns
+  at SS). The beat-data nets that broke the limit before are planned as
+  repeater chains now. A fanout bound and a repeater at the register are
+  the next fix.
+- port skew: one spare scan flop whose scan enable comes from the
+  `scan_en` port, so that it counts as a port register, hangs on a spine
+  leaf 65 ps after the mean arrival (at most 47.15 ps).
+- flat timing (`make flat-timing`, an own script): hold at the top's AXI4
+  read-data inputs, -19.0 ps at FF. The flat budget counts from the whole
+  quad's mean arrival, and the top's registers sit 25 ps after it.
+- the A1 reserve (`make check-a1-reserve-tile`): 159.3 ps on one input's
+  allocation paths, below the 190 ps that the A1 patch needs. The
+  partition's detailed routing came out 39.7 ps short after the link
+  inputs' hold buffers, and its threshold swaps stopped there.
 
-Among the project's own checks, two fail, each listed in `signoff/pending`
-under a key of its own:
+Hold now passes at both levels; the quad's ECO stage closed the descriptor
+memory's 3.6 ps miss.
 
-- `make check-spares-quad`: the quad's spares came to 6.94% of its cell
-  area. The smaller groups since (c11e799) give 4.15% and have not been
-  through a whole run.
-- `make flat-timing`: hold at the partitions' link inputs, -45.7 ps at SS
-  in func mode. The flat budget counts from one reference register at the
-  whole quad's mean arrival, taken early, against a capturing register
-  taken late, over some 410 ps of clock latency with no common path, so
-  the 5% derates alone take about 41 ps. Which of the flat and the
-  hierarchical budgets the chip will close against is open.
+The two `tool:` rows stand as before: the quad's link and PE ports stand on
+the partitions' own pins at the block's edge, so those 5,464 nets carry no
+top-level wire and their port buffer is the partition's own; signoff 1.6d
+still reads such a net as unrouted and such a port as unbuffered, and `make
+check-feedthroughs-quad` stands in (it fails on its damaged copy).
 
-The other own checks pass: scan shift through all 8 partition chains and
-all 36 quad chains, the four-state reset check, the A1 reserve, the
-feed-through ports, the partition's spares, the SLVT shares, the clock
-balance and the IR share. Revision A1 (its sign-off configurations, the
-metal-only ECO and the GDS XOR) is not built yet.
+Revision A1 is in progress and not signed off: the A1 bench passes all
+twelve runs on the A1 RTL and its new tests fail on the A0 RTL, the model
+has the A1 rule and the error flag, and `make handoff` and the A1 checks
+(GDS XOR below V1, spare tables and map, partition pin order) are written.
+The metal-only ECO on the routed databases and the A1 sign-off
+configurations are not landed, so A1 has no figures yet.
 
-## Tools
 ## Tools
 
 The build uses the tools installed on the machine, where they lie:
@@ -125,6 +120,8 @@ Python 3.11 with `pytest`, and `make model` needs Debian's `rumur`.
 | `make signoff` | both levels to GDS, `signoff run` whole at each, then the project's own scripts (hours) |
 | `make check-spares-tile`, `make check-targets-tile`, `make check-feedthroughs-quad`, `make check-clock-balance-quad`, `make check-ir-share`, `make flat-timing` | the project's own checks of spare cells, SLVT share, the quad's feed-through ports, the quad's clock against the partitions' registers, the two levels' IR drops added, and flat timing across the levels (each also on a damaged copy, where it must fail) |
 | `make a1-bench`, `make a1-plan` | the A1 bench on the patched copy, and the A1 gate-level patch with its proof on copies of the A0 databases |
+| `make handoff-a0`, `make handoff` | the hand-off views of A0, or of both revisions: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC by mode, and a manifest in `runs/` |
+| `make xor-a1-tile`, `make xor-a1-quad`, `make a1-spare-tables`, `make a1-spare-map`, `make pin-order-tile` | the A1 GDS XOR below V1 (also on a damaged copy, where it must fail), the spare cells used and left, the spare-cell map and the partition pin order |
 | `make model` | the Murphi models of the link protocol and the allocator (outside CI) |
 
 Build products go to `build/`, which may be a link to a cache folder. Stages
