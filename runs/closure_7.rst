@@ -218,3 +218,19 @@ databases.
 
 ``port_buffers`` now reads exactly the 5,464 feed-through ports (the
 ``tool:`` row); ``scan_out[32:35]`` are buffered.
+
+Own scripts on these databases
+------------------------------
+
+Pass, each also failing on its damaged copy: scan shift through all 8
+partition chains and all 36 quad chains, feed-throughs (5,464 ports,
+1,366 partition ports behind them each meeting one buffer), partition
+spares (3.02%) and quad spares (4.20%), SLVT shares (2.2% and 1.8%), clock
+balance (partition clock pins within 1.6 ps, every partition's latest
+register within 18.8 ps of the top's mean at SS and 7.2 ps at FF) and the
+IR share (1.157%). Fail: the A1 reserve (159.3 ps) and flat timing (the
+AXI4 inputs), as above. The four-state reset check runs on the RTL, which
+is unchanged, in CI. The scripts ran once by hand on the final databases
+while sign-off ran, and again in ``make signoff``'s own sequence, which had
+not finished every script when these records were written.
+

@@ -43,7 +43,7 @@ Revision A0. Unless a row names another run, the figures come from one
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | sign-off |
 | A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, costs 166 to 184 ps | `make a1-plan` on copies of `tile-route-1` |
 | A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 159.3 ps on input 2's paths, a miss (196.4 ps in `tile-route-6`) | `tile-route-7` (`make check-a1-reserve-tile`) |
-| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.155% added (`make check-ir-share`, `quad-route-6`) | sign-off |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.157% added (`make check-ir-share`) | sign-off |
 | power | | partition 38.4 mW, quad 232.3 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (29 checks); quad SIGNOFF FAIL: 25 checks pass; electrical (slew) and clocks (port skew) fail on the misses below, slack only on two pending rows that this run made stale, record on the moved cell area and wire length (recorded since); parasitics open on its `tool:` row | `tile-route-7`, `quad-route-7` |
 
