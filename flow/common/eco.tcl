@@ -91,16 +91,23 @@ proc eco_find {kind name} {
   return $found
 }
 
+# Every signal net's pins, so that the nets that an edit changes can be
+# found afterwards
+proc eco_net_keys {} {
+  set keys [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set keys [$net getName] [eco_net_key $net]
+    }
+  }
+  return $keys
+}
+
 # One pass: delay cells at the pins given, then only the changed nets are
 # routed again. Returns the router's violations, or -1 when no cell went in.
 proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   set block [ord::get_db_block]
-  set nets_before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set nets_before [$net getName] [eco_net_key $net]
-    }
-  }
+  set nets_before [eco_net_keys]
 
   # Cells in place are locked, so that legalization moves the new ones only
   set locked {}
@@ -165,12 +172,18 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   }
   check_placement -verbose
   connect_supplies $::design_power $::design_ground
+  return [eco_reroute $nets_before $drc_report]
+}
 
-  # Nets whose pins changed lose their wires
+# Nets whose pins changed since the keys were taken lose their wires, and
+# only they are routed again. Global routing must have been started
+# incrementally before the edits.
+proc eco_reroute {nets_before drc_report} {
+  set block [ord::get_db_block]
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [eco_net_key $net])} {
-      eco_release_net $net "a new pin"
+      eco_release_net $net "changed pins"
     }
   }
   global_route -end_incremental -congestion_report_file [report_path eco_congestion.rpt]

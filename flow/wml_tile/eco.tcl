@@ -29,14 +29,99 @@ set hold_margin_ps 6
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-proc report_state {when} {
-  puts [format "eco: %s, setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" $when \
-    [sta::worst_slack -max] [sta::worst_slack -min] [electrical_violations]]
+
+# A1 RESERVE
+# The reserve is a bound on the patch paths in this session only. Every
+# figure printed is read without it, and the reserve beside it.
+set patch_nets [get_nets $respin_patch_nets]
+proc reserve_bound {on} {
+  if {$on} {
+    set_max_delay [expr {[get_property [get_clocks clk] period] - $::respin_reserve_ps}] \
+      -through $::patch_nets
+  } else {
+    unset_path_exceptions -through $::patch_nets
+  }
 }
+proc reserve_slack {} {
+  set worst ""
+  foreach path [find_timing_paths -through $::patch_nets -path_delay max -group_path_count 1 \
+                  -endpoint_path_count 1] {
+    set worst [sta::time_sta_ui [get_property $path slack]]
+  }
+  return $worst
+}
+proc report_state {when} {
+  reserve_bound 0
+  puts [format "eco: %s, setup %.1f ps, hold %.1f ps, A1 reserve %.1f ps, %d slew or capacitance violations" \
+    $when [sta::worst_slack -max] [sta::worst_slack -min] [reserve_slack] [electrical_violations]]
+  reserve_bound 1
+}
+reserve_bound 1
 report_state before
 
-# THRESHOLD SWAPS
+# DELAY CELLS ON THE PATCH PATHS
+# Hold repair before routing works without the reserve bound, so it can put
+# delay cells on the patch paths. Run tile-route-7 kept hold10664 (HB4xp67,
+# 67.8 ps at SS) on candidate[2]'s path, which had 159.3 ps of the 190, while
+# the hold paths through that cell kept 49.9 ps at FF. Such a cell is removed
+# when, at each corner, the worst hold path through it keeps the margin
+# without the cell's delay, plus 5 ps for its new wire.
+proc reserve_delay_cells {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path [find_timing_paths -through $::patch_nets -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max [expr {double($setup_margin)}]] {
+    foreach name [path_cells $path] {
+      if {[string match HB*xp67_* [[[$block findInst $name] getMaster] getName]]} {
+        lappend names $name
+      }
+    }
+  }
+  set removable {}
+  foreach name [lsort -unique $names] {
+    set spare_ps ""
+    foreach corner {slow fast} {
+      set arrivals [dict create]
+      foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner \
+                      -group_path_count 1 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set cell_ps [sta::time_sta_ui [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]]
+        set left [expr {[sta::time_sta_ui [get_property $path slack]] - $cell_ps}]
+        if {$spare_ps eq "" || $left < $spare_ps} {
+          set spare_ps $left
+        }
+      }
+    }
+    if {$spare_ps ne "" && $spare_ps >= $hold_margin + 5} {
+      lappend removable $name
+      puts [format "eco: %s leaves the patch paths, hold %.1f ps without it" $name $spare_ps]
+    } else {
+      puts "eco: $name stays on the patch paths for hold"
+    }
+  }
+  return $removable
+}
+
 set block [ord::get_db_block]
+set drc_report [report_path eco_route_drc.rpt]
+set written 0
+set violations 0
+set removed [reserve_delay_cells $setup_margin_ps $hold_margin_ps]
+if {[llength $removed] > 0} {
+  set nets_before [eco_net_keys]
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  set violations [eco_reroute $nets_before $drc_report]
+  write_db $::env(OUTPUT)
+  eco_extract $::env(OUTPUT) [file rootname $::env(OUTPUT)].spef
+  reserve_bound 1
+  set written 1
+  report_state "after removing [llength $removed] delay cells"
+}
+
+# THRESHOLD SWAPS
 set swaps [dict create slew 0 setup 0 hold 0]
 
 # Slew: drivers of the nets over the limit become SL
@@ -53,12 +138,7 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.
   }
 }
 
-# The A1 reserve holds here as in repair, as a bound in this session only.
-# Run tile-route-5e left one input's candidate paths at 155 ps of the 190.
-set patch_nets [get_nets $respin_patch_nets]
-set_max_delay [expr {[get_property [get_clocks clk] period] - $respin_reserve_ps}] -through $patch_nets
 dict set swaps setup [swap_short_paths max SL $setup_margin_ps]
-unset_path_exceptions -through $patch_nets
 dict set swaps hold [swap_short_paths min L $hold_margin_ps]
 puts "eco: [dict get $swaps slew] slew, [dict get $swaps setup] setup and [dict get $swaps hold] hold threshold swaps"
 report_state "after threshold swaps"
@@ -76,17 +156,22 @@ report_state "after threshold swaps"
 # beside a sibling pin that took a cell. The stage therefore runs up to
 # three passes, each on the extraction of the pass before.
 set passes 0
-set violations 0
-set drc_report [report_path eco_route_drc.rpt]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set hold_pins [eco_hold_pins $hold_margin_ps $setup_margin_ps {}]
   if {[llength $hold_pins] == 0} {
     break
   }
+  set result [eco_hold_pass $hold_pins $hold_margin_ps $setup_margin_ps $drc_report]
+  if {$result < 0} {
+    read_extracted [expr {$written ? "[file rootname $::env(OUTPUT)].spef" : $input_spef}]
+    break
+  }
   incr passes
-  set violations [eco_hold_pass $hold_pins $hold_margin_ps $setup_margin_ps $drc_report]
+  set violations $result
   write_db $::env(OUTPUT)
   eco_extract $::env(OUTPUT) [file rootname $::env(OUTPUT)].spef
+  reserve_bound 1
+  set written 1
   report_state "after pass $pass"
 }
 
@@ -94,8 +179,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 check_placement -verbose
 check_supplies $design_power $design_ground
 check_patch_nets $respin_patch_nets $respin_patch_net_count
-if {$passes == 0} {
-  write_db $::env(OUTPUT)
+write_db $::env(OUTPUT)
+if {!$written} {
   file copy -force $input_spef [file rootname $::env(OUTPUT)].spef
 }
 report_state after
@@ -103,7 +188,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [report_path eco_electrical.rpt]
 report_stage_summary [file rootname [file tail $::env(OUTPUT)]] \
   [list "eco: [dict get $swaps slew] slew, [dict get $swaps setup] setup and [dict get $swaps hold] hold threshold swaps" \
-    "eco: $eco_count delay cells in $passes passes, [llength [lsort -unique $eco_changed_nets]] nets rerouted" \
+    "eco: [llength $removed] delay cells removed from the patch paths, $eco_count delay cells in $passes passes, [llength [lsort -unique $eco_changed_nets]] nets rerouted" \
     "router violations $violations"]
 if {$violations > 0} {
   error "eco: $violations router violations, see $drc_report"

@@ -140,7 +140,8 @@ $(TILE)/10_detail_route.odb: $(TILE)/10_detail_route.stamp | $(TILE)/9_global_ro
 # reroutes only the nets that repair touched. A clean database passes
 # through unchanged.
 $(TILE)/10_eco.stamp: $(TILE)/10_detail_route.stamp FORCE
-	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/wml_tile/eco.tcl,$(THREADS))
+	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/common/eco.tcl \
+	  flow/common/extract.tcl flow/wml_tile/eco.tcl,$(THREADS))
 
 $(TILE)/10_eco.odb: $(TILE)/10_eco.stamp | $(TILE)/10_detail_route.odb
 	$(call openroad,flow/wml_tile/eco.tcl,$(TILE)/logs/10_eco.log,$(TILE_ENV))
