@@ -46,7 +46,7 @@ proc reserve_slack {} {
   set worst ""
   foreach path [find_timing_paths -through $::patch_nets -path_delay max -group_path_count 1 \
                   -endpoint_path_count 1] {
-    set worst [sta::time_sta_ui [get_property $path slack]]
+    set worst [sta::time_sta_ui [$path slack]]
   }
   return $worst
 }
@@ -85,10 +85,10 @@ proc reserve_delay_cells {setup_margin hold_margin} {
       foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner \
                       -group_path_count 1 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
-          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+          dict set arrivals [get_full_name [get_property $point pin]] [$point arrival]
         }
         set cell_ps [sta::time_sta_ui [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]]
-        set left [expr {[sta::time_sta_ui [get_property $path slack]] - $cell_ps}]
+        set left [expr {[sta::time_sta_ui [$path slack]] - $cell_ps}]
         if {$spare_ps eq "" || $left < $spare_ps} {
           set spare_ps $left
         }
