@@ -34,10 +34,12 @@ proc electrical_violations {} {
 # The reserve is a bound on the patch paths in this session only. Every
 # figure printed is read without it, and the reserve beside it.
 set patch_nets [get_nets $respin_patch_nets]
+# The bound goes in as a plain value: the timer's check of an exception
+# reads the calling command as a list, which an inline expression breaks.
 proc reserve_bound {on} {
   if {$on} {
-    set_max_delay [expr {[get_property [get_clocks clk] period] - $::respin_reserve_ps}] \
-      -through $::patch_nets
+    set bound [expr {[get_property [get_clocks clk] period] - $::respin_reserve_ps}]
+    set_max_delay $bound -through $::patch_nets
   } else {
     unset_path_exceptions -through $::patch_nets
   }
