@@ -106,6 +106,26 @@ proc reserve_delay_cells {setup_margin hold_margin} {
   return $removable
 }
 
+# remove_buffers leaves these cells in place on a routed database (RSZ-0026,
+# 0 removed), so each comes out by hand and its loads join its input net
+proc remove_delay_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]] > 0} {
+    puts "eco: $name stays, a net of it is held or reaches a port"
+    return 0
+  }
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
 set block [ord::get_db_block]
 set drc_report [report_path eco_route_drc.rpt]
 set written 0
@@ -114,7 +134,13 @@ set removed [reserve_delay_cells $setup_margin_ps $hold_margin_ps]
 if {[llength $removed] > 0} {
   set nets_before [eco_net_keys]
   global_route -start_incremental
-  remove_buffers {*}$removed
+  set taken {}
+  foreach name $removed {
+    if {[remove_delay_cell $name]} {
+      lappend taken $name
+    }
+  }
+  set removed $taken
   set violations [eco_reroute $nets_before $drc_report]
   write_db $::env(OUTPUT)
   eco_extract $::env(OUTPUT) [file rootname $::env(OUTPUT)].spef
