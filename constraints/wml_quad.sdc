@@ -30,6 +30,13 @@ set apb_scan [expr {$pclk_period / 2.0}]
 port_budget $core $core_scan $core_scan $core_chains
 port_budget $apb $apb_scan $apb_scan {scan_in[35] scan_out[35]}
 
+# LAUNCH ON ANOTHER TREE
+# The AXI4 slave and the chip's scan source launch on clock trees of their
+# own, and the top's registers behind these inputs sit later than the mean
+# arrival of all the quad's registers at FF. Hold at the AXI4 and core scan
+# inputs therefore counts from an outside delay of -30 ps.
+set_input_delay {*}$core -min -30 [get_ports -filter "direction == input" [concat axi_* $core_chains]]
+
 # POSITION STRAPS
 # quad_x and quad_y are tied at the chiplet and never change while the clocks run.
 # A bound of one core period keeps their routes short, and hold does not apply.

@@ -60,7 +60,7 @@ The block's budgets are the specification's. Each is the share of the period
 that the outside takes, so an input budget is the input delay and an output
 budget the output delay, both against the mean clock arrival. Every input is
 driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. Hold counts from
-an outside delay of 0.
+an outside delay of 0, except at the inputs named below.
 
 ==============================  ======  =======================================
 ports                           clock   budget, in and out
@@ -84,6 +84,17 @@ ports                           clock   budget, in and out
 * ``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
   modes. The flow constraints time them on ``clk`` with an outside delay of
   0.
+
+Hold at the AXI4 inputs and at the ``clk`` scan inputs counts from an
+outside delay of -30 ps. The AXI4 slave and the chip's scan source launch on
+clock trees of their own, and the flat analysis of the quad takes them as
+clocked at the mean arrival of all the quad's registers. The top's registers
+behind these inputs sit about 26 ps after that mean at FF (286 ps against
+260.5 ps, run ``quad-route-7``), since the spine's tree is balanced to the
+partitions at SS. With a budget of 0 the flat analysis read -19.0 ps at FF
+on ``axi_rdata`` where the quad alone held 5 ps, so the flat view costs these
+paths 24 ps. The quad's repairs work to -30 ps and leave the flat view 6 ps,
+the margin that the partition keeps.
 
 
 Partition ports

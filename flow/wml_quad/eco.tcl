@@ -61,6 +61,170 @@ dict set swaps hold [swap_short_paths min L $hold_margin_ps]
 puts "eco: [dict get $swaps slew] slew, [dict get $swaps setup] setup and [dict get $swaps hold] hold threshold swaps"
 report_state "after threshold swaps"
 
+# SLEW
+# A net still over the limit after the swaps, read on this extraction with
+# 10 ps in hand, takes a buffer that drives its farther half of loads from a
+# point halfway to them, or buffers for groups of its loads when it has many.
+# Run quad-route-7 left two kinds of such nets at sign-off: a BUFx10 driving
+# 64 gates of the done merge's tag decode (_10092_/C1, 0.333 ns at FF), and
+# beat registers whose output runs 70 um to the chain behind them
+# (_07678_/A, 0.328 ns at SS).
+set slew_limit_ps 310
+set slew_count 0
+proc slew_nets {limit_ps} {
+  set_max_transition $limit_ps [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+# A net of many loads is cut into groups of at most slew_group loads along
+# the longer side of their box, each driven by a buffer at its centre. Run
+# quad-route-7's 64-load net read 64 ps of slew at its BUFx10 and 320 ps at
+# its loads, 106 ps of wire delay inside a 22 x 33 um box, so such groups
+# shorten that path as well.
+set slew_group 16
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc centre_of_pins {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc eco_slew_buffer {net iterms x y} {
+  set cell [kit_cell [expr {[llength $iterms] > 8 ? "BUFx8" : "BUFx4"}]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap iterm $iterms {pin_of $iterm}] \
+    -location [list $x $y] -buffer_name eco_slew_$::slew_count -net_name eco_slew_net_$::slew_count
+  puts [format "eco: %s gives %d loads to eco_slew_%d (%s)" [$net getName] [llength $iterms] $::slew_count $cell]
+  incr ::slew_count
+}
+proc eco_slew_groups {net loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [lmap iterm $loads {concat [location_of $iterm] [list $iterm]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$wide ? 0 : 1}] $points] {lindex $point 2}]
+  set groups [expr {int(ceil([llength $sorted] / double($::slew_group)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $sorted] / $groups}]
+    set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+    set members [lrange $sorted $first $last]
+    lassign [centre_of_pins $members] x y
+    eco_slew_buffer $net $members [expr {$x / $dbu}] [expr {$y / $dbu}]
+  }
+}
+proc location_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc slew_pass {nets setup_margin drc_report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets_before [eco_net_keys]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set inserted 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0
+        || [llength $loads] == 0} {
+      puts "eco: [$net getName] keeps its slew, no buffer fits its driver"
+      continue
+    }
+    lassign [location_of $driver] x0 y0
+    if {[llength $loads] >= 2 * $::slew_group} {
+      eco_slew_groups $net $loads
+      incr inserted
+      continue
+    }
+    set ranked [lsort -real -index 0 [lmap iterm $loads {
+      lassign [location_of $iterm] x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+    }]]
+    set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+    set far_pins [lmap iterm $far {pin_of $iterm}]
+    set worst [tcl::mathfunc::min {*}[lmap pin $far_pins {get_property $pin slack_max}]]
+    if {$worst < 25 + $setup_margin} {
+      puts [format "eco: %s keeps its slew, its far loads have %.1f ps of setup slack" [$net getName] $worst]
+      continue
+    }
+    lassign [centre_of_pins $far] x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    eco_slew_buffer $net $far $x $y
+    incr inserted
+  }
+  if {$inserted == 0} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    return -1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  connect_supplies $::design_power $::design_ground
+  return [eco_reroute $nets_before $drc_report]
+}
+
+set passes 0
+set violations 0
+set drc_report [report_path eco_route_drc.rpt]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set nets [slew_nets $slew_limit_ps]
+  puts "eco: [llength $nets] nets over $slew_limit_ps ps of slew"
+  if {[llength $nets] == 0} {
+    break
+  }
+  set result [slew_pass $nets $setup_margin_ps $drc_report]
+  if {$result < 0} {
+    read_extracted [expr {$passes > 0 ? "[file rootname $::env(OUTPUT)].spef" : $input_spef}]
+    break
+  }
+  incr passes
+  set violations $result
+  write_db $::env(OUTPUT)
+  eco_extract $::env(OUTPUT) [file rootname $::env(OUTPUT)].spef
+  report_state "after slew pass $pass"
+}
+set slew_passes $passes
+set_max_transition 320 [current_design]
+
 # DELAY CELLS
 # The memories want 50 ps of hold at every input pin, and their paths start
 # at registers beside them. The partitions' pins are left alone, since their
@@ -70,9 +234,6 @@ report_state "after threshold swaps"
 # left a staging memory's address pin at -6.4 ps, beside a sibling pin that
 # took a cell. The stage therefore runs up to three passes, each on the
 # extraction of the pass before.
-set passes 0
-set violations 0
-set drc_report [report_path eco_route_drc.rpt]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set hold_pins [eco_hold_pins $hold_margin_ps $setup_margin_ps [list $partition_master]]
   if {[llength $hold_pins] == 0} {
@@ -127,7 +288,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 write_figures 10_eco - $violations
 report_stage_summary [file rootname [file tail $::env(OUTPUT)]] \
   [list "eco: [dict get $swaps slew] slew, [dict get $swaps setup] setup and [dict get $swaps hold] hold threshold swaps" \
-    "eco: $eco_count delay cells in $passes passes, [llength [lsort -unique $eco_changed_nets]] nets rerouted" \
+    "eco: $slew_count slew buffers in $slew_passes passes, $eco_count delay cells in [expr {$passes - $slew_passes}] passes, [llength [lsort -unique $eco_changed_nets]] nets rerouted" \
     "router violations $violations"]
 if {$violations > 0} {
   error "eco: $violations router violations, see $drc_report"

@@ -174,6 +174,26 @@ proc serpentine {flops band} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
+# A chain's first flop takes its scan input and its last drives its scan
+# output, so sign-off counts both among the port registers, whose clock
+# arrivals must lie within the port skew of their mean. The spare flops hang
+# on the leaves of their groups, and the first flop of chain 32 in run
+# quad-route-7 was spare_16_sdfhx1_0, 65 ps after that mean at SS. The
+# nearest other flop therefore takes each end of a chain.
+proc ends_without_spares {members} {
+  set count [llength $members]
+  for {set first 0} {$first < $count && [string match spare_* [[lindex $members $first] getName]]} {incr first} {}
+  if {$first > 0 && $first < $count} {
+    set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  }
+  for {set last [expr {$count - 1}]} {$last >= 0 && [string match spare_* [[lindex $members $last] getName]]} {incr last -1} {}
+  if {$last >= 0 && $last < $count - 1} {
+    set flop [lindex $members $last]
+    set members [concat [lreplace $members $last $last] [list $flop]]
+  }
+  return $members
+}
+
 set band [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 set domain_flops [dict create [$clk_net getName] {} [$pclk_net getName] {}]
 foreach inst [$block getInsts] {
@@ -191,7 +211,7 @@ foreach {clock chains} [list [$clk_net getName] {32 33 34} [$pclk_net getName] {
     set first [expr {$part * $count / [llength $chains]}]
     set last [expr {($part + 1) * $count / [llength $chains] - 1}]
     set previous [port_side_net [$block findBTerm "scan_in\[$chain\]"]]
-    foreach inst [lrange $flops $first $last] {
+    foreach inst [ends_without_spares [lrange $flops $first $last]] {
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst QN]
     }
