@@ -18,6 +18,9 @@ filler_placement $fillers
 connect_supplies $design_power $design_ground
 check_placement -verbose
 
+# SPARE OUTPUT ACCESS
+source flow/common/spare_access.tcl
+
 # CHECKS
 check_macros
 check_supplies $design_power $design_ground

@@ -27,7 +27,8 @@ QUAD_RTL := rtl/wml_pkg.sv \
   flow/synth/wml_clock_gate.v
 QUAD_MACRO_LIBS := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram7_64x28.lib $(QUAD_TILE_LIB)
 
-QUAD_TCL := $(wildcard flow/common/*.tcl) flow/wml_quad/setup.tcl
+QUAD_TCL := $(addprefix flow/common/,checks.tcl eco.tcl extract.tcl image.tcl kit.tcl rc.tcl reports.tcl \
+  setup.tcl spares.tcl) flow/wml_quad/setup.tcl
 QUAD_ENV = THREADS=$(QUAD_THREADS) REPORT_DIR=$(QUAD)/reports SDC=$(QUAD_SDC) \
   TILE_LEF=$(QUAD_TILE_LEF) TILE_LIB=$(QUAD_TILE_LIB) TILE_FAST_LIB=$(QUAD_TILE_FAST_LIB) \
   INPUT=$| OUTPUT=$@
@@ -145,7 +146,8 @@ $(QUAD)/10_eco.odb: $(QUAD)/10_eco.stamp | $(QUAD)/10_detail_route.odb
 # FILL AND HAND-OFF FILES
 # The stage also writes 11_final.def, .v and .spef beside the database
 $(QUAD)/11_final.stamp: $(QUAD)/10_eco.stamp FORCE
-	$(call stamp,$< $(QUAD_TCL) $(QUAD_SDC_FILES) flow/wml_quad/final.tcl,$(QUAD_THREADS))
+	$(call stamp,$< $(QUAD_TCL) $(QUAD_SDC_FILES) flow/common/spare_access.tcl flow/wml_quad/final.tcl,\
+	  $(QUAD_THREADS))
 
 $(QUAD)/11_final.odb: $(QUAD)/11_final.stamp | $(QUAD)/10_eco.odb
 	$(call openroad,flow/wml_quad/final.tcl,$(QUAD)/logs/11_final.log,$(QUAD_ENV))

@@ -149,7 +149,8 @@ $(TILE)/10_eco.odb: $(TILE)/10_eco.stamp | $(TILE)/10_detail_route.odb
 # FILL AND HAND-OFF FILES
 # The stage also writes 11_final.def, .v and .spef beside the database
 $(TILE)/11_final.stamp: $(TILE)/10_eco.stamp FORCE
-	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/wml_tile/final.tcl,$(THREADS))
+	$(call stamp,$< $(TILE_TCL) $(TILE_SDC_FILES) flow/common/checks.tcl flow/common/spare_access.tcl \
+	  flow/wml_tile/final.tcl,$(THREADS))
 
 $(TILE)/11_final.odb: $(TILE)/11_final.stamp | $(TILE)/10_eco.odb
 	$(call openroad,flow/wml_tile/final.tcl,$(TILE)/logs/11_final.log,$(TILE_ENV))
