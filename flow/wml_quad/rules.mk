@@ -5,8 +5,9 @@ QUAD_PERIOD_PS := 943
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Every top-level run takes four threads, so that its results repeat
-QUAD_THREADS := 4
+# Every top-level run takes eight threads, as the partition does, so that
+# its results repeat
+QUAD_THREADS := 8
 
 # PARTITION VIEWS
 # The partition enters by the views of its routed run once they exist, and
