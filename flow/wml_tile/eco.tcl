@@ -203,6 +203,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_state "after pass $pass"
 }
 
+# SETUP AFTER THE HOLD PASSES
+# A pass's delay cells can take setup below its margin once they are routed
+# and extracted: run tile-route-8 read +3.1 ps after its first pass, and
+# sign-off -0.3 ps, on a done-report input through two delay cells. A
+# threshold swap needs no new wires, so the setup swaps run once more on the
+# last extraction, under the same hold floor.
+if {$passes > 0} {
+  set late_swaps [swap_short_paths max SL $setup_margin_ps]
+  dict incr swaps setup $late_swaps
+  report_state "after $late_swaps setup swaps on the last extraction"
+}
+
 # CHECKS AND REPORTS
 check_placement -verbose
 check_supplies $design_power $design_ground
