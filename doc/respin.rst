@@ -283,25 +283,39 @@ What A0 must keep
 The metal-only ECO
 ------------------
 
-The ECO will be a scripted stage on A0's routed databases, after A0 is signed
-off. For each level it will:
+The ECO is a set of make targets on A0's routed databases (``make a1-tile``
+and ``make a1-quad``), each a short Tcl script that finds cells and nets by
+query:
 
-* read the routed database, remove the filler cells and start
-  ``global_route -start_incremental``,
-* make the connections of ``eco/a1/tile.tcl`` or ``eco/a1/quad.tcl``, which
-  find the taps and spares by query as they do here,
-* run ``odb::dbWire_destroy`` on every net whose pins changed (the new nets,
-  the candidate and ``reserve_clear`` nets, the nets that lose or gain a
-  load, the tie nets and the scan nets of the two first stages),
-* end with ``global_route -end_incremental`` and ``detailed_route``, and
-  put the fillers back.
+* ``eco/a1/tile.tcl`` and ``eco/a1/quad.tcl`` map the patch onto free spare
+  cells of a copy of A0's final database. A spare is free while its inputs
+  hang on its group's tie net and its output on its own access stub (below).
+  Each gate takes the free spare of its kind nearest the logic that it
+  joins, and a flop must also hang on the clock that it needs.
+* ``eco/a1/changed_nets.tcl`` compares the patched copy with A0 and lists
+  every net whose pins changed. Each of their pins keeps the VIA12 that A0
+  put on it.
+* ``eco/a1/route.tcl`` routes the changed nets alone, in a scratch session
+  read from the patched DEF, with the wire of every other net held as an
+  obstruction. The pins of the changed nets are reached at A0's VIA12s, whose
+  M2 stands in for the pin in that session. ``eco/a1/check.tcl`` then checks
+  the new wires among the held ones with the router's checker. A round that
+  finds a new wire too close to a held one releases that neighbour, or keeps
+  the place clear, and routes again, five rounds at most.
+* ``eco/a1/finish.tcl`` writes the new wires into the patched database,
+  extracts it, and reports the setup and hold slack of every patched net.
+
+A0's final stage gives every spare output a net of its own with a VIA12 on
+its pin and a short M2 stub, which the router's checker must pass. A VIA12
+has an M1 enclosure, so a spare output that first got its via in A1 would
+change M1. With the stub, A1 reaches the output from M2, and M1 stays as A0
+drew it. Spare inputs have their VIA12s on the tie nets already.
 
 Placement, the clock tree and every layer below V1 stay unchanged, which the
-A1 sign-off configurations check with their ``[frozen]`` table and the GDS
-XOR on those layers.
-
-A1 is then signed off with the limits of A0, with equivalence against the
-patched RTL at both levels.
+A1 sign-off configurations check with their ``[frozen]`` table on A0's final
+databases, and ``make xor-a1-tile`` and ``make xor-a1-quad`` check with an
+XOR of the two GDS on every layer below V1. A1 is signed off with the limits
+of A0, with equivalence against the resynthesized A1 RTL at both levels.
 
 
 What was run

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wires.tcl]
+
 read_db $::env(A0_DB)
 set block [ord::get_db_block]
 
@@ -44,16 +46,57 @@ dict for {name key} $patched_keys {
   }
   lappend changed $name
 }
+# Only the access stub of a spare output may go, once the patch drives a
+# net of its own from that output
+set gone {}
 foreach name [dict keys $a0_keys] {
-  if {![dict exists $patched_keys $name]} {
+  if {[dict exists $patched_keys $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [$net getBTermCount] > 0 || ![[lindex $iterms 0] isOutputSignal]
+      || ![string match spare_* [[[lindex $iterms 0] getInst] getName]]} {
     puts "a1 nets: $name of A0 is gone"
     exit 1
   }
+  lappend gone $name
 }
 if {[llength $changed] == 0} {
   puts "a1 nets: the patch changed no net"
   exit 1
 }
+
+# PIN VIAS OF A0
+# Each pin of a changed net, with the VIA12s that A0's wiring put on it
+set via_points [dict create]
+proc a0_vias {net} {
+  set name [$net getName]
+  if {![dict exists $::via_points $name]} {
+    set wire [$net getWire]
+    dict set ::via_points $name [expr {$wire eq "NULL" ? {} : [wire_via_points $wire VIA12]}]
+  }
+  return [dict get $::via_points $name]
+}
+
+set pin_vias {}
+set kept 0
+foreach name $changed {
+  foreach patched_iterm [[$patched_block findNet $name] getITerms] {
+    set inst [$block findInst [[$patched_iterm getInst] getName]]
+    set iterm [$inst findITerm [[$patched_iterm getMTerm] getName]]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach point [points_on_pin $iterm M1 [a0_vias [$iterm getNet]]] {
+      lappend pin_vias [list [$inst getName] [[$iterm getMTerm] getName] {*}$point]
+      incr kept
+    }
+  }
+}
+set stream [open [file join [file dirname $::env(NETS)] pin_vias.txt] w]
+puts $stream [join $pin_vias \n]
+close $stream
 
 # CONNECTIONS
 # Every pin of a changed net joins it as in the patched database. Held
@@ -99,13 +142,24 @@ foreach name $changed {
   }
   lappend touched_nets $net
 }
+# An access stub that the patch took is gone from the patched database and
+# goes below
 foreach net $touched_nets {
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && [$patched_block findNet [$net getName]] ne "NULL"} {
     $net setDoNotTouch [[$patched_block findNet [$net getName]] isDoNotTouch]
   }
 }
 foreach inst $touched_insts {
   $inst setDoNotTouch [[$patched_block findInst [$inst getName]] isDoNotTouch]
+}
+
+foreach name $gone {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
 }
 
 # The copy must give every net exactly the pins of the patched database
@@ -120,9 +174,9 @@ if {$differ > 0} {
   exit 1
 }
 
-# The scratch DEF keeps A0's wires on the changed nets, since the routing
-# session reuses their pin vias. In the database they go, since they
-# still reach pins that the nets lost.
+# The scratch DEF keeps A0's wires, from which the routing session takes
+# the pin vias of any neighbour that it releases. In the database the
+# changed nets' wires go, since they still reach pins that the nets lost.
 write_def [file rootname $::env(OUTPUT)].def
 foreach name $changed {
   set wire [[$block findNet $name] getWire]
@@ -134,6 +188,7 @@ foreach name $changed {
 set stream [open $::env(NETS) w]
 puts $stream [join $changed \n]
 close $stream
-puts "a1 nets: [llength $changed] changed, $new of them new"
+puts "a1 nets: [llength $changed] changed, $new of them new, [llength $gone] access stubs gone,\
+  $kept pin vias of A0 kept"
 
 write_db $::env(OUTPUT)

@@ -277,10 +277,18 @@ proc manhattan {a b} {
 
 # SPARE CELLS
 # A spare is free while its inputs hang on its group's tie net and its output
-# drives nothing. A flop is free while its D is tied.
+# on its own access stub, a net of that pin alone. A flop is free while its
+# D is tied. A gate without the stub is never taken, because its first via
+# would change M1.
 proc tied {iterm} {
   set net [$iterm getNet]
   return [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
+}
+
+proc access_stub {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0
+    && [$net getWire] ne "NULL"}]
 }
 
 proc spare_free {inst} {
@@ -291,11 +299,19 @@ proc spare_free {inst} {
     if {[$iterm isInputSignal] && ![tied $iterm]} {
       return 0
     }
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm isOutputSignal] && ![access_stub $iterm]} {
       return 0
     }
   }
   return 1
+}
+
+# The output leaves its access stub, whose net goes
+proc drop_stub {iterm} {
+  set net [$iterm getNet]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  odb::dbNet_destroy $net
 }
 
 # Group of a spare cell: its name without the cell's own suffix
@@ -406,6 +422,7 @@ proc patch_gate {role base inputs output {toward {}}} {
   set ::patch_inputs($role) {}
   connect_inputs $role $inputs
   set net [new_net $output]
+  drop_stub [$inst findITerm Y]
   [$inst findITerm Y] connect $net
   set ::patch_output($role) $net
   return $net

@@ -171,7 +171,14 @@ set clear_sync_next [patch_gate clear_sync_next NOR2x1 \
 connect_inputs error_clear [list D $clear_sync_next]
 
 set clear [patch_gate clear INVx1 [list A [qn $clear_sync]] a1_error_clear [toward $fetch_error]]
-set no_error_beat [patch_gate no_error_beat NAND2x1 [list A $rvalid B $rresp_error] a1_no_error_beat \
+
+# The response bit comes through two spare inverters, the first by its
+# pin, so that the input port drives one buffer as every other port does
+set rresp_error_n [patch_gate response_error_n INVx1 [list A $rresp_error] a1_response_error_n \
+  [net_points $rresp_error]]
+set rresp_error_late [patch_gate response_error INVx1 [list A $rresp_error_n] a1_response_error \
+  [toward $fetch_error]]
+set no_error_beat [patch_gate no_error_beat NAND2x1 [list A $rvalid B $rresp_error_late] a1_no_error_beat \
   [toward $fetch_error]]
 set error_held [patch_gate error_held OAI22x1 \
   [list A1 $no_error_beat A2 $rready_n B1 [qn $fetch_error] B2 $clear] a1_fetch_error_held [toward $fetch_error]]

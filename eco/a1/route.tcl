@@ -35,35 +35,66 @@ foreach name $changed {
 }
 
 # A0'S PIN VIAS
-# The routed nets' A0 wires go, and their V1 vias on pins are counted, so
-# that the round can report how many pin vias moved. The router takes its
-# own access points, so a via on M1 moves where a pin's access changes.
+# Every pin of a routed net keeps the VIA12s that A0 put on it, so that M1
+# stays as it is. The patch session listed those of the changed nets. A
+# released neighbour keeps its own pins, so its vias come from its A0 wire.
 set pin_via [$tech findVia VIA12]
-proc wire_pin_vias {wire} {
-  set points {}
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA && [$decoder getTechVia] eq $::pin_via} {
-      lappend points $point
+set m2 [$tech findLayer M2]
+set pin_vias [dict create]
+foreach line [read_lines [file join [file dirname $::env(NETS)] pin_vias.txt]] {
+  lassign $line inst pin x y
+  dict lappend pin_vias "$inst $pin" [list $x $y]
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  set points [wire_via_points [$net getWire] VIA12]
+  foreach iterm [$net getITerms] {
+    foreach point [points_on_pin $iterm M1 $points] {
+      dict lappend pin_vias "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" $point
     }
   }
-  odb::delete_dbWireDecoder $decoder
-  return $points
 }
-
-set a0_vias {}
 foreach name $changed {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
-    lappend a0_vias {*}[wire_pin_vias [$net getWire]]
     odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Such a pin leaves its net in this session, and the M2 of each of its
+# vias becomes a pin of the net in its place. The router then reaches the
+# pin at A0's via and adds no VIA12 of its own there, and the vias are put
+# back into the wires written out.
+foreach box [$pin_via getBoxes] {
+  if {[$box getTechLayer] eq $m2} {
+    set via_m2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set a0_vias {}
+set via_operations [dict create]
+set via_pins 0
+foreach name $changed {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    if {![dict exists $pin_vias $key]} {
+      continue
+    }
+    $iterm disconnect
+    foreach point [dict get $pin_vias $key] {
+      lassign $point x y
+      lassign $via_m2 x1 y1 x2 y2
+      set bterm [odb::dbBTerm_create $net a1_pin_via_[incr via_pins]]
+      $bterm setIoType INOUT
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m2 [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+      $bpin setPlacementStatus FIRM
+      dict lappend via_operations $name [list path M1 ROUTED] [list point $x $y] [list tech_via VIA12]
+      lappend a0_vias $point
+    }
   }
 }
 
@@ -216,24 +247,20 @@ foreach name $changed {
     lappend unrouted $name
   }
 }
-write_wires $changed $::env(OUTPUT)
+write_wires $changed $::env(OUTPUT) $via_operations
 
-# Pin vias that are not at A0's places
+# VIA12s that the router put on pins that had none in A0, such as a spare
+# output without an access stub, change M1
 set new_vias 0
 foreach name $changed {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach point [wire_pin_vias $wire] {
-    if {[lsearch -exact $a0_vias $point] < 0} {
-      incr new_vias
-    }
+  if {$wire ne "NULL"} {
+    incr new_vias [llength [wire_via_points $wire VIA12]]
   }
 }
 puts "a1 route: [llength $changed] nets routed ([llength $released] of them released neighbours),\
   [llength $unrouted] left without wires, $violations router violations,\
-  $new_vias pin vias off A0's places"
+  [llength $a0_vias] pin vias of A0 kept, $new_vias new"
 if {[llength $unrouted] > 0 || $violations > 0} {
   puts "a1 route: unrouted [join $unrouted { }]"
   exit 1

@@ -50,8 +50,9 @@ proc wire_operations {wire} {
   return $operations
 }
 
-# One line a net: its name, then its operations
-proc write_wires {names file} {
+# One line a net: its name, then its operations. A net may come with
+# operations of its own to add (the pin vias).
+proc write_wires {names file {added {}}} {
   set block [ord::get_db_block]
   set stream [open $file w]
   foreach name $names {
@@ -60,9 +61,53 @@ proc write_wires {names file} {
     if {$wire eq "NULL"} {
       continue
     }
-    puts $stream [list $name [wire_operations $wire]]
+    set operations [wire_operations $wire]
+    if {[dict exists $added $name]} {
+      lappend operations {*}[dict get $added $name]
+    }
+    puts $stream [list $name $operations]
   }
   close $stream
+}
+
+# PIN VIAS
+# Revision A1 keeps M1 as A0 has it, and every VIA12 has an M1 enclosure.
+# So each pin of a changed net keeps the VIA12s that A0 put on it, and the
+# new wiring starts on their M2.
+proc wire_via_points {wire via_name} {
+  set points {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] && [$shape getTechVia] ne "NULL" && [[$shape getTechVia] getName] eq $via_name} {
+        lappend points [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return $points
+}
+
+# The points given that lie on the pin's shapes on a layer
+proc points_on_pin {iterm layer_name points} {
+  set found {}
+  foreach pair [$iterm getGeometries] {
+    lassign $pair layer rect
+    if {[$layer getName] ne $layer_name} {
+      continue
+    }
+    foreach point $points {
+      lassign $point x y
+      if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+        lappend found $point
+      }
+    }
+  }
+  return [lsort -unique $found]
 }
 
 # Rebuilds each net's wire in the open block. A block via of the scratch
