@@ -33,6 +33,9 @@ quad-route-7a    8541219   wml_quad  GDS             +5.2 (21)   0        -6.4  
 quad-route-7b    41bc285   wml_quad  global route    (22)        n/a      n/a    3,744     n/a  stopped: GRT-0116
 quad-route-7c    c0209aa   wml_quad  detailed route  +11.4 (23)  0        -3.5   0         0    1,594 um2 cells, 266.8 x 307.8 um
 quad-route-7     36cfb2b   wml_quad  GDS, sign-off   +5.0 (24)   0        +3.3   0         0    1,519 um2 cells, 266.8 x 307.8 um
+tile-route-8     f94d82d   wml_tile  GDS, sign-off   -0.3 (25)   -0.3     +3.9   0         0    4,024 um2 cells, 128.3 x 128.0 um
+quad-route-8     8c054bc   wml_quad  ECO (26)        +5.1        0        +4.2   0         0    1,639 um2 cells, 266.8 x 307.8 um
+tile-a1-1        9071289   wml_tile  A1 routing      (27)        n/a      n/a    n/a       8    25 spare gates on tile-route-8
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -151,7 +154,20 @@ over 0.32 ns after the ECO stage, 0.333 ns at worst), port skew (one spare
 flop at 65 ps) and record; the flow read +5.0 ps and +2.0 ps. Flat timing
 passes at the link inputs and misses at the top's AXI4 inputs.
 
-Records: `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+(25) ``make signoff`` from an empty build folder at 202ceda, with the final
+stage of f94d82d. Sign-off's figures: SIGNOFF FAIL on slack alone, one
+endpoint 0.26 ps short at SS; the flow read +3.1 ps and +4.3 ps. The A1
+reserve passes at 197.3 ps (159.3 ps in ``tile-route-7``).
+
+(26) The same ``make signoff``, on ``tile-route-8``'s views. The figures are
+those of the ECO stage after its threshold swaps; detailed routing read
+-24.1 ps at the AXI4 read-data inputs. Not signed off in this run.
+
+(27) ``make a1-tile`` on ``tile-route-8``: 25 gates, all with access stubs;
+the scratch routing's second round left 8 end-of-line faults between
+changed nets at A0's pin vias, and the stage stopped there.
+
+Records: `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.
