@@ -382,7 +382,14 @@ What was run
   note): no multicast head is granted an output that a unicast head asks for
   in the same cycle, and with multicast heads alone the wait is bounded at
   7 cycles.
-* Not run: the patch on the routed partition, routing and extraction of
-  A1, the fast corner and hold, the top's plan (its figures above are from
-  the earlier run), and the A1 sign-off. The SRAM views are typical only, so
-  every slack here is an estimate.
+* ``make a1-tile`` on the final database of run ``tile-route-8``: the
+  patch takes 25 gates, each from a spare with its access stub, in the four
+  groups beside the allocator (farthest pin 18.0 um), and its estimate of
+  the patch's setup slack is +2.7 ps. The scratch routing's second round
+  kept 437 of A0's pin vias and left 8 end-of-line faults on M2 between
+  changed nets at those vias, so the stage stopped before its wires were
+  written (run ``tile-a1-1``).
+* Not run: routing and extraction of A1 to the end, the fast corner and
+  hold, the top's patch on a routed quad of the present flow (its figures
+  above are from the earlier run), and the A1 sign-off. The SRAM views are
+  typical only, so every slack here is an estimate.
