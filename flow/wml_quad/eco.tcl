@@ -138,16 +138,10 @@ proc location_of {iterm} {
 proc slew_pass {nets setup_margin drc_report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set nets_before [eco_net_keys]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_route -start_incremental
-  set inserted 0
+
+  # Plan every buffer on the extraction before the database is touched, so
+  # that a pass with nothing to insert leaves the parasitics as they were
+  set plans {}
   foreach net $nets {
     set driver ""
     set loads {}
@@ -165,8 +159,7 @@ proc slew_pass {nets setup_margin drc_report} {
     }
     lassign [location_of $driver] x0 y0
     if {[llength $loads] >= 2 * $::slew_group} {
-      eco_slew_groups $net $loads
-      incr inserted
+      lappend plans [list groups $net $loads]
       continue
     }
     set ranked [lsort -real -index 0 [lmap iterm $loads {
@@ -183,15 +176,27 @@ proc slew_pass {nets setup_margin drc_report} {
     lassign [centre_of_pins $far] x1 y1
     set x [expr {($x0 + $x1) / 2.0 / $dbu}]
     set y [expr {($y0 + $y1) / 2.0 / $dbu}]
-    eco_slew_buffer $net $far $x $y
-    incr inserted
+    lappend plans [list buffer $net $far $x $y]
   }
-  if {$inserted == 0} {
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
+  if {[llength $plans] == 0} {
     return -1
+  }
+
+  set nets_before [eco_net_keys]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach plan $plans {
+    if {[lindex $plan 0] eq "groups"} {
+      eco_slew_groups {*}[lrange $plan 1 end]
+    } else {
+      eco_slew_buffer {*}[lrange $plan 1 end]
+    }
   }
   detailed_placement
   foreach inst $locked {
@@ -213,7 +218,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   set result [slew_pass $nets $setup_margin_ps $drc_report]
   if {$result < 0} {
-    read_extracted [expr {$passes > 0 ? "[file rootname $::env(OUTPUT)].spef" : $input_spef}]
     break
   }
   incr passes
