@@ -139,8 +139,8 @@ proc slew_pass {nets setup_margin drc_report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Plan every buffer on the extraction before the database is touched, so
-  # that a pass with nothing to insert leaves the parasitics as they were
+  # Every buffer is planned on the extraction, which the estimate below
+  # replaces, and a pass with nothing to insert leaves it in place
   set plans {}
   foreach net $nets {
     set driver ""
@@ -190,7 +190,10 @@ proc slew_pass {nets setup_margin drc_report} {
       lappend locked $inst
     }
   }
+  # The threshold swaps left the resizer's parasitics stale, and
+  # insert_buffer stops on them with EST-0104 (run quad-route-8)
   global_route -start_incremental
+  estimate_parasitics -placement
   foreach plan $plans {
     if {[lindex $plan 0] eq "groups"} {
       eco_slew_groups {*}[lrange $plan 1 end]
