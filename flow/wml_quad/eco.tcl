@@ -258,12 +258,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   report_state "after pass $pass"
 }
 
+# SETUP AFTER THE PASSES
+# A pass's routed cells can take setup below its margin: on a copy of run
+# quad-route-8's routed database the stage ended at +4.6 ps after one hold
+# pass. A threshold swap needs no new wires, so the setup swaps run once
+# more on the last extraction, under the same hold floor.
+if {$passes > 0} {
+  set late_swaps [swap_short_paths max SL $setup_margin_ps]
+  dict incr swaps setup $late_swaps
+  report_state "after $late_swaps setup swaps on the last extraction"
+}
+
 # CHECKS AND REPORTS
 check_placement -verbose
 check_macros
 check_supplies $design_power $design_ground
+write_db $::env(OUTPUT)
 if {$passes == 0} {
-  write_db $::env(OUTPUT)
   file copy -force $input_spef [file rootname $::env(OUTPUT)].spef
 }
 report_state after
