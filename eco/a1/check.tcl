@@ -61,7 +61,16 @@ foreach name $routed {
 set stream [open $report]
 set text [read $stream]
 close $stream
+# The kept pin vias that the route session wrote, and the M2 of a VIA12
+set kept_vias [read_lines [file join $::env(OUT) kept_vias.txt]]
+set tech [[ord::get_db] getTech]
+foreach box [[$tech findVia VIA12] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M2"} {
+    set via_m2 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set faults 0
+set pin_via_faults 0
 set releases {}
 set keepouts {}
 set grow 20
@@ -78,6 +87,12 @@ foreach {match type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
     }
   }
   if {$mine == 0} {
+    continue
+  }
+  set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $dbu)}}]
+  if {[llength $held] == 0 && [faces_pin_vias $layer $box $kept_vias $via_m2]} {
+    puts "a1 check: $type on $layer between the A0 pin vias of [string map {\\ ""} [join $names { and }]], left to sign-off"
+    incr pin_via_faults
     continue
   }
   incr faults
@@ -107,7 +122,7 @@ foreach {list file} [list $releases $::env(RELEASED) $keepouts [file join $::env
   }
 }
 puts "a1 check: $faults faults on the routed nets, [llength $releases] neighbours released,\
-  [llength $keepouts] keep-out boxes for the next round"
+  [llength $keepouts] keep-out boxes for the next round, $pin_via_faults faults between kept pin vias"
 if {$faults > 0} {
   exit 1
 }

@@ -160,3 +160,77 @@ proc read_wires {file} {
   close $stream
   return $count
 }
+
+# True when a fault's box on M2 lies exactly between the ends of two kept
+# pin vias of different nets, along the track or across it. Each via is
+# {x y net}, and the box and the via's M2 rectangle are in database units.
+proc faces_pin_vias {layer box vias via_m2} {
+  if {$layer ne "M2"} {
+    return 0
+  }
+  lassign $box fx1 fy1 fx2 fy2
+  lassign $via_m2 vx1 vy1 vx2 vy2
+  set before {}
+  set after {}
+  foreach via $vias {
+    lassign $via x y name
+    if {$y + $vy1 <= $fy2 && $y + $vy2 >= $fy1} {
+      if {abs($x + $vx2 - $fx1) <= 1} {
+        lappend before $name
+      }
+      if {abs($x + $vx1 - $fx2) <= 1} {
+        lappend after $name
+      }
+    }
+    if {$x + $vx1 <= $fx2 && $x + $vx2 >= $fx1} {
+      if {abs($y + $vy2 - $fy1) <= 1} {
+        lappend before $name
+      }
+      if {abs($y + $vy1 - $fy2) <= 1} {
+        lappend after $name
+      }
+    }
+  }
+  foreach first $before {
+    foreach second $after {
+      if {$first ne $second} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The parts of a rectangle that none of the other rectangles cover, cut
+# across its longer side
+proc uncovered_boxes {rect others} {
+  lassign $rect x1 y1 x2 y2
+  set upright [expr {$y2 - $y1 >= $x2 - $x1}]
+  set intervals [list [expr {$upright ? [list $y1 $y2] : [list $x1 $x2]}]]
+  foreach other $others {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$ox1 >= $x2 || $ox2 <= $x1 || $oy1 >= $y2 || $oy2 <= $y1} {
+      continue
+    }
+    lassign [expr {$upright ? [list $oy1 $oy2] : [list $ox1 $ox2]}] cut1 cut2
+    set kept {}
+    foreach interval $intervals {
+      lassign $interval low high
+      if {$cut1 > $low} {
+        lappend kept [list $low [expr {min($cut1, $high)}]]
+      }
+      if {$cut2 < $high} {
+        lappend kept [list [expr {max($cut2, $low)}] $high]
+      }
+    }
+    set intervals [lsearch -all -inline -not -regexp $kept {^(\S+) \1$}]
+  }
+  set boxes {}
+  foreach interval $intervals {
+    lassign $interval low high
+    if {$high > $low} {
+      lappend boxes [expr {$upright ? [list $x1 $low $x2 $high] : [list $low $y1 $high $y2]}]
+    }
+  }
+  return $boxes
+}
