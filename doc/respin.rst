@@ -297,11 +297,15 @@ query:
   put on it.
 * ``eco/a1/route.tcl`` routes the changed nets alone, in a scratch session
   read from the patched DEF, with the wire of every other net held as an
-  obstruction. The pins of the changed nets are reached at A0's VIA12s, whose
-  M2 stands in for the pin in that session. ``eco/a1/check.tcl`` then checks
-  the new wires among the held ones with the router's checker. A round that
-  finds a new wire too close to a held one releases that neighbour, or keeps
-  the place clear, and routes again, five rounds at most.
+  obstruction within 20 um of the changed nets' pins. The pins of the
+  changed nets are reached at A0's VIA12s, whose M2 stands in for the pin
+  in that session. A pin with M2 of its own (an XOR2 input, a scan flop's
+  SE), which A0 reached on that M2, has V1 closed over the rest of its M1,
+  so that the router reaches it there again. ``eco/a1/check.tcl`` then
+  checks the new wires among the held ones with the router's checker. A
+  round that finds a new wire too close to a held one releases that
+  neighbour, or keeps the place clear, and routes again, five rounds at
+  most.
 * ``eco/a1/finish.tcl`` writes the new wires into the patched database,
   extracts it, and reports the setup and hold slack of every patched net.
 
@@ -310,6 +314,13 @@ its pin and a short M2 stub, which the router's checker must pass. A VIA12
 has an M1 enclosure, so a spare output that first got its via in A1 would
 change M1. With the stub, A1 reaches the output from M2, and M1 stays as A0
 drew it. Spare inputs have their VIA12s on the tie nets already.
+
+Two inputs of one spare gate that sat on one tie net in A0 can have their
+VIA12s on the same M2 track, 54 nm apart, with 26 nm between the ends of
+their M2. Once the patch gives the two inputs different nets, the router's
+checker reports an end-of-line fault there (31 nm keep-out), which no
+routing can clear, since both vias stay. The route and check stages list
+such faults by name and leave them to sign-off's routing and DRC checks.
 
 Placement, the clock tree and every layer below V1 stay unchanged, which the
 A1 sign-off configurations check with their ``[frozen]`` table on A0's final
