@@ -77,11 +77,15 @@ signoff:
 	  $(MAKE) signoff-scripts || status=1; \
 	  exit $$status
 
+# SIGNOFF_FLAGS=--record writes the figures of a release run into
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-tile: final-tile
-	signoff run signoff/wml_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/wml_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-quad: final-quad
-	signoff run signoff/wml_quad.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/wml_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_SCRIPTS := "scan-shift-tile TILE_SCAN_DB=$(TILE)/final.odb" \
   "scan-shift-quad TILE_SCAN_DB=$(TILE)/final.odb QUAD_SCAN_DB=$(QUAD)/final.odb" \
