@@ -24,7 +24,20 @@ if {[file exists $::env(RELEASED)]} {
   set released [split [string trim [read $stream]] \n]
   close $stream
 }
+# A neighbour that the last round's check released was never routed again,
+# and keeps A0's wire; sign-off's routing check judges its fault
+set routed [dict create]
+set stream [open $::env(WIRES)]
+while {[gets $stream line] >= 0} {
+  dict set routed [lindex $line 0] 1
+}
+close $stream
+set kept {}
 foreach name [concat $changed $released] {
+  if {![dict exists $routed $name]} {
+    lappend kept $name
+    continue
+  }
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -32,6 +45,9 @@ foreach name [concat $changed $released] {
 }
 set count [read_wires $::env(WIRES)]
 puts "a1 finish: [llength $changed] changed nets and [llength $released] released neighbours, $count wires written"
+foreach name $kept {
+  puts "a1 finish: $name keeps its wire of A0, since no round routed it"
+}
 
 set unrouted {}
 foreach name [concat $changed $released] {
