@@ -98,11 +98,15 @@ foreach name [concat $changed $released] {
     lappend lines [format "%-44s %-9s %10s %10s" [string map {\\ ""} $name] $kind - -]
     continue
   }
-  lappend lines [format "%-44s %-9s %10.1f %10.1f" [string map {\\ ""} $name] $kind $setup $hold]
-  if {$worst_setup eq "" || $setup < $worst_setup} {
+  set figures {}
+  foreach value [list $setup $hold] {
+    lappend figures [expr {$value eq "" ? "-" : [format %.1f $value]}]
+  }
+  lappend lines [format "%-44s %-9s %10s %10s" [string map {\\ ""} $name] $kind {*}$figures]
+  if {$setup ne "" && ($worst_setup eq "" || $setup < $worst_setup)} {
     set worst_setup $setup
   }
-  if {$worst_hold eq "" || $hold < $worst_hold} {
+  if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
     set worst_hold $hold
   }
 }
