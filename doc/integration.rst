@@ -117,11 +117,11 @@ Power
 
 * The block's M7 straps run over the whole block, doubled over the staging
   register files; the chip feeds them from above M7 at its strap pitch.
-* Static IR drop: 0.37% in the partition (run ``tile-route-6``) and 0.78%
-  at the top (run ``quad-route-6``), 1.155% together, which leaves 1.8% of
+* Static IR drop: 0.37% in the partition (run ``tile-route-9``) and 0.78%
+  at the top (run ``quad-route-9``), 1.157% together, which leaves 1.8% of
   the specification's 3% to the chip's own grid.
-* Power at SS on the bench's sustained workload: 233.4 mW for the quad with
-  its four partitions (run ``quad-route-6``, an estimate, since the memories
+* Power at SS on the bench's sustained workload: 232.6 mW for the quad with
+  its four partitions (run ``quad-route-9``, an estimate, since the memories
   have typical views only).
 
 Traffic rules

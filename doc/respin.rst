@@ -397,10 +397,19 @@ What was run
   patch takes 25 gates, each from a spare with its access stub, in the four
   groups beside the allocator (farthest pin 18.0 um), and its estimate of
   the patch's setup slack is +2.7 ps. The scratch routing's second round
-  kept 437 of A0's pin vias and left 8 end-of-line faults on M2 between
-  changed nets at those vias, so the stage stopped before its wires were
-  written (run ``tile-a1-1``).
-* Not run: routing and extraction of A1 to the end, the fast corner and
-  hold, the top's patch on a routed quad of the present flow (its figures
-  above are from the earlier run), and the A1 sign-off. The SRAM views are
-  typical only, so every slack here is an estimate.
+  stopped on 8 end-of-line faults between kept pin vias (run
+  ``tile-a1-1``).
+* ``make a1-tile`` on ``tile-route-9`` (run ``tile-a1-2``): the same patch,
+  routed in five rounds with no VIA12 of the router's own and the 8 faults
+  between kept pin vias named in each. The fifth check left 9 faults
+  against held wires (four end-of-line faults on M4, four minimum-area
+  faults, one corner spacing fault) and 16 between kept pin vias, for
+  sign-off's routing check. Extracted, the patched nets read -33.0 ps of
+  setup at SS (input 2's candidate path through ``spare_43_ao22x1_18``,
+  ``spare_43_aoi22x1_22``, ``spare_43_aoi22x1_21`` and
+  ``spare_43_nor2x1_9``) and +17.6 ps of hold at FF. The patch costs about
+  230 ps there against the 197.3 ps that A0 keeps, so A1 misses setup.
+* Not run: the A1 sign-off, the XOR on the A1 GDS to the end, the top's
+  patch on a routed quad of the present flow (its figures above are from
+  the earlier run), the spare tables and map. The SRAM views are typical
+  only, so every slack here is an estimate.

@@ -36,6 +36,9 @@ quad-route-7     36cfb2b   wml_quad  GDS, sign-off   +5.0 (24)   0        +3.3  
 tile-route-8     f94d82d   wml_tile  GDS, sign-off   -0.3 (25)   -0.3     +3.9   0         0    4,024 um2 cells, 128.3 x 128.0 um
 quad-route-8     8c054bc   wml_quad  ECO (26)        +5.1        0        +4.2   0         0    1,639 um2 cells, 266.8 x 307.8 um
 tile-a1-1        9071289   wml_tile  A1 routing      (27)        n/a      n/a    n/a       8    25 spare gates on tile-route-8
+tile-route-9     4d53559   wml_tile  GDS, sign-off   +2.1 (28)   0        +3.9   0         0    4,024 um2 cells, 128.3 x 128.0 um
+quad-route-9     9daef21   wml_quad  GDS, sign-off   +4.7 (29)   0        +5.8   0         0    1,576 um2 cells, 266.8 x 307.8 um
+tile-a1-2        1391eac   wml_tile  A1 extracted    -33.0 (30)  n/a      +17.6  n/a       25   25 spare gates on tile-route-9
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -167,7 +170,26 @@ those of the ECO stage after its threshold swaps; detailed routing read
 the scratch routing's second round left 8 end-of-line faults between
 changed nets at A0's pin vias, and the stage stopped there.
 
-Records: `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+(28) ``make signoff`` in ``tile-route-8``'s build folder from 4d53559: the
+partition restarted at its ECO stage, whose late setup swaps (7a5c2e5) took
+the flow from +3.1 to +5.5 ps. Sign-off's figures: SIGNOFF PASS, 29 checks,
+in a second run once the pending row of ``tile-route-8``'s miss was gone.
+
+(29) The same ``make signoff``, the quad from synthesis on ``tile-route-9``'s
+views, at 9daef21. The ECO stage's slew pass now runs (EST-0104 stopped it
+in ``quad-route-8``), and its setup swaps run again after the delay cells.
+Sign-off's figures (run with ``--record``): SIGNOFF FAIL, 26 checks, on six
+pending slew rows that no pin broke any more; open on port skew (52.1 ps at
+SS on the AXI4 beat registers) and the two ``tool:`` rows.
+
+(30) ``make a1-tile`` on ``tile-route-9`` with the routing of e612b4a: no
+VIA12 of the router's own, 8 end-of-line faults between kept A0 pin vias in
+every round, and 9 faults against held wires after the fifth (25 in the
+DRC column: those and 16 between kept pin vias, by the router's checker).
+Slack is that of the patched nets, extracted, at SS and FF, from the finish
+stage of 1391eac.
+
+Records: `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.

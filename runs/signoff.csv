@@ -2,19 +2,19 @@ name,figure,value
 wml_quad,bench_last_beat_to_bank_ready_cycles,12
 wml_quad,bench_multicast_wait_cycles,26
 wml_quad,bench_tile_flits_per_cycle,0.9945
-wml_quad,cell_area_um2,1518.78
+wml_quad,cell_area_um2,1575.94
 wml_quad,core_area_um2,82108.7
 wml_quad,die_area_um2,82108.7
 wml_quad,excepted_endpoints,2552
 wml_quad,exceptions,14
-wml_quad,hold_slack_ns,-0.003618
+wml_quad,hold_slack_ns,0.005766
 wml_quad,max_delays_ns,0.943
 wml_quad,period_ns,0.943
-wml_quad,power_mw,233.41
-wml_quad,setup_slack_ns,0.00525
+wml_quad,power_mw,232.556
+wml_quad,setup_slack_ns,0.004685
 wml_quad,synth_cells,7161
-wml_quad,timed_endpoints,23918
-wml_quad,wire_length_um,266290
+wml_quad,timed_endpoints,23828
+wml_quad,wire_length_um,271914
 wml_tile,bench_last_beat_to_bank_ready_cycles,12
 wml_tile,bench_multicast_wait_cycles,26
 wml_tile,bench_tile_flits_per_cycle,0.9945

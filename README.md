@@ -12,44 +12,44 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-7`, made by `make
+*The quad `wml_quad` routed (run `quad-route-9`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
-clock nets. The partition alone (run `tile-route-8`) is in
+clock nets. The partition alone (run `tile-route-9`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
 ## Targets and results
 
-Revision A0. The partition's figures come from the latest `make signoff`,
-started from an empty build folder at 202ceda with the final stage of
-f94d82d (run `tile-route-8`, [runs/closure_8.rst](runs/closure_8.rst)). The
-quad of that run did not reach sign-off, so the quad's figures come from
-the one before, at 36cfb2b (`quad-route-7`,
-[runs/closure_7.rst](runs/closure_7.rst)). The README's other text is at
-the commit that records them. Revision A1 has no routed figures yet (see
-Status).
+Revision A0. The figures come from one `make signoff` (THREADS=8,
+SIGNOFF_JOBS=4) in the build folder of `tile-route-8`, started at 4d53559:
+the partition's stages ran again from its ECO stage (`tile-route-9`) and
+the quad's from synthesis at 9daef21 (`quad-route-9`), see
+[runs/closure_9.rst](runs/closure_9.rst). It is not a run from an empty
+build folder, which takes about seven hours on this machine. The README's
+other text is at the commit that records them. Revision A1 has no signed-off
+figures yet (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 0.943 ns at SS, setup and hold met | setup -0.26 ps at SS on one endpoint, a miss (+2.4 ps in `tile-route-7`), hold +3.9 ps at FF (sign-off on the routed GDS) | `tile-route-8` |
-| core clock, quad | 0.943 ns at SS, setup and hold met | setup +5.0 ps at SS, hold +3.3 ps at FF (sign-off on the routed GDS); every memory input pin holds by 26.6 ps or more | `quad-route-7` |
+| core clock, partition | 0.943 ns at SS, setup and hold met | setup +2.1 ps at SS, hold +3.9 ps at FF (sign-off on the routed GDS) | `tile-route-9` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +4.7 ps at SS, hold +5.8 ps at FF (sign-off on the routed GDS); every memory input pin holds by 15.5 ps or more | `quad-route-9` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
 | partition utilization | 53% | 53% at floorplan, 55.1% placed | `tile-route-7` |
-| outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | `tile-route-7`, `quad-route-7` |
+| outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | `tile-route-9`, `quad-route-9` |
 | channels between partitions | at most 12 um | 10.15 um | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 1.9%, quad 1.8% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-8`, `quad-route-7` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 4.20%, 23.3 um, 22 flops on ungated leaves (`make check-spares-quad` on the signed-off database) | `tile-route-8`, `quad-route-7` |
-| port skew | within 47.2 ps of the mean arrival | partition 31.7 ps (`tile-route-8`), quad 65.0 ps at SS on one spare flop, a miss (the other 305 port registers within the bar) | sign-off |
-| flat timing across the levels | setup and hold met | setup met in both modes; hold met at the partitions' link inputs (-45.7 ps in `quad-route-6`), missed at the top's AXI4 read-data inputs, -19.0 ps at FF and -0.1 ps at SS in func, -7.4 ps at FF in shift (see the record) | `quad-route-7` (`make flat-timing`) |
+| SLVT share | at most 35% of cells | partition 1.9%, quad 1.0% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-9`, `quad-route-9` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 3.99%, 23.1 um, 22 flops on ungated leaves (19 on `clk`, 3 on `pclk`), each on the signed-off database (`make check-spares-tile`, `make check-spares-quad`) | `tile-route-9`, `quad-route-9` |
+| port skew | within 47.2 ps of the mean arrival | partition 31.7 ps; quad 52.1 ps at SS, a miss, on the AXI4 read-data beat registers (97 of 306 port registers over) | sign-off |
+| flat timing across the levels | setup and hold met | met in both modes at SS and FF: func setup +5.1 ps, hold +29.8 ps at SS, +5.8 ps at FF; shift setup +34.3 ps, hold +5.8 ps at FF (`make flat-timing`) | `quad-route-9` |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | sign-off |
-| A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, costs 166 to 184 ps | `make a1-plan` on copies of `tile-route-1` |
-| A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 197.3 ps on input 2's paths (159.3 ps in `tile-route-7`) | `tile-route-8` (`make check-a1-reserve-tile`) |
+| A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, estimate +2.7 ps of setup after the patch | `tile-a1-2` |
+| A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 197.3 ps on input 2's paths | `tile-route-9` (`make check-a1-reserve-tile`) |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.157% added (`make check-ir-share`) | sign-off |
-| power | | partition 38.4 mW, quad 232.3 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL on slack alone, 28 checks pass (`tile-route-8`; `tile-route-7` passed); quad SIGNOFF FAIL: 25 checks pass; electrical (slew) and clocks (port skew) fail on the misses below, slack only on two pending rows that this run made stale, record on the moved cell area and wire length (recorded since); parasitics open on its `tool:` row | `tile-route-8`, `quad-route-7` |
+| power | | partition 38.4 mW, quad 232.6 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF FAIL, 26 checks pass: electrical fails only on six slew rows of `signoff/pending` that this run made stale (since removed) and is open on its `port_buffers` tool row, clocks is open on port skew (a miss) and parasitics on its tool row | `tile-route-9`, `quad-route-9` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -62,62 +62,45 @@ Closed: the specification, the reference model and the protocol models,
 the full RTL of both levels (frozen at ff0ebf0), the testbench, constraints
 by mode, and the flow from synthesis to GDS at both levels, each with an ECO
 stage on the routed database that swaps thresholds, adds delay cells in up
-to three passes and reroutes only the changed nets. The partition was
-signed off in `tile-route-7`; its rebuild in `tile-route-8` keeps the A1
-reserve (197.3 ps) and misses setup on one endpoint by 0.26 ps (below).
-The partition's outer link inputs now hold against
-data 65 ps early, which closed the flat analysis's hold misses at the link
-inputs (-45.7 ps before). The quad's spares are 4.20% of its cell area, and
-its memories' input pins hold by 26.6 ps or more at either corner.
+to three passes, reroutes only the changed nets and swaps for setup once
+more at the end. The partition is signed off (`tile-route-9`, SIGNOFF PASS)
+with the A1 reserve kept at 197.3 ps. At the quad, setup, hold, slew and
+flat timing across the levels now pass, the spares are 3.99% of its cell
+area, and every own script passes on the signed-off databases and fails on
+its damaged copy (scan shift of all 36 chains, the four-state reset check,
+spares, SLVT share, A1 reserve, feed-throughs, clock balance, IR share, flat
+timing).
 
-Neither level is signed off now. The misses stand in `signoff/pending`
-with their figures and causes:
+The quad is not signed off. What stands in `signoff/pending`:
 
-- partition setup (`tile-route-8`): a done-report input 0.26 ps short at
-  SS, through two delay cells that the ECO stage's hold pass added after
-  its setup swaps. The stage now swaps for setup once more after the hold
-  passes (7a5c2e5), which gave +5.5 ps on a copy of that run's database;
-  the partition has not been rebuilt with it.
-- quad setup (`quad-route-8`, not signed off): the 30 ps hold budget at
-  the AXI4 inputs took three or four delay cells on each read-data bit,
-  and detailed routing read -24.1 ps there, since the beat registers sit
-  60 ps after the quad's mean arrival at FF and 41 ps before it at SS. The
-  ECO stage's threshold swaps brought the flow to +5.1 ps.
-- slew (`quad-route-7`): one select net that a BUFx10 drives to 64 gates in the spine
-  breaks the 0.32 ns limit at its far loads (0.333 ns at FF, 0.321 ns at
-  SS), and one beat register drives 70 um to its beat-data chain (0.328 ns
-  at SS). The quad's ECO stage now splits any net still over 310 ps on its
-  extraction.
-- port skew (`quad-route-7`): one spare scan flop whose scan enable comes from the
-  `scan_en` port, so that it counts as a port register, hangs on a spine
-  leaf 65 ps after the mean arrival (at most 47.15 ps).
-- flat timing (`make flat-timing`, an own script, on `quad-route-7`): hold at the top's AXI4
-  read-data inputs, -19.0 ps at FF. The flat budget counts from the whole
-  quad's mean arrival, and the top's registers sit 25 ps after it.
-
-Hold now passes at both levels; the quad's ECO stage closed the descriptor
-memory's 3.6 ps miss.
-
-The two `tool:` rows stand as before: the quad's link and PE ports stand on
-the partitions' own pins at the block's edge, so those 5,464 nets carry no
-top-level wire and their port buffer is the partition's own; signoff 1.6d
-still reads such a net as unrouted and such a port as unbuffered, and `make
-check-feedthroughs-quad` stands in (it fails on its damaged copy).
-
-The slew, port-skew and flat-timing rows are `quad-route-7`'s: the fixes
-for them (a slew pass in the quad's ECO stage, no top chain that begins or
-ends on a spare flop, the AXI4 hold budget) are in `quad-route-8`, whose
-sign-off has not run.
+- port skew at the quad (`quad-route-9`): the AXI4 read-data beat
+  registers are the worst port registers, about 50 ps after the mean
+  arrival of the quad's port registers at every corner (52.1 ps at SS
+  against 47.15 ps). The fix belongs in the top's clock tree, whose leaves
+  for the beat registers are to reach them at the mean.
+- two `tool:` rows, tried again on `quad-route-9`: the quad's link and PE
+  ports stand on the partitions' own pins at the block's edge, so those
+  5,464 nets carry no top-level wire and their port buffer is the
+  partition's own; signoff 1.6d reads such a net as unrouted and such a
+  port as unbuffered. `make check-feedthroughs-quad` stands in (it fails on
+  its damaged copy). No other port is unbuffered, so `scan_out[32]` to
+  `scan_out[35]` are buffered.
 
 Revision A1 is in progress and not signed off: the A1 bench passes all
 twelve runs on the A1 RTL and its new tests fail on the A0 RTL, the model
 has the A1 rule and the error flag, and `make handoff` and the A1 checks
-(GDS XOR below V1, spare tables and map, partition pin order) are written.
-`make a1-tile` on `tile-route-8` mapped the patch onto 25 spare gates,
-every one with the access stub that A0's final stage now draws on each
-spare output, and its scratch routing stopped with 8 end-of-line faults
-between changed nets at A0's pin vias (`tile-a1-1`). The quad's A1 has not
-run on a routed quad of the present flow.
+(GDS XOR below V1, spare tables and map) are written. `make a1-tile` on
+`tile-route-9` mapped the patch onto 25 spare gates with access stubs and
+routed it in five rounds with no VIA12 of the router's own (`tile-a1-2`).
+Routed and extracted, the patched nets read -33.0 ps of setup at SS and
++17.6 ps of hold at FF, so A1 misses setup: the patch costs about 230 ps
+against the 197.3 ps that A0 keeps, where the estimate before routing was
++2.7 ps. The router's checker also leaves 9 faults against held wires and
+16 end-of-line faults between kept A0 pin vias, which sign-off's routing
+check is to judge. The partition pin order is in
+[doc/wml_tile_pins.csv](doc/wml_tile_pins.csv), written by `make
+pin-order-tile` from `tile-route-9`. The quad's A1, the A1 sign-offs, the
+spare tables and map, the hand-off views and release 1.0 have not run.
 
 ## Tools
 
