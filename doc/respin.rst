@@ -409,7 +409,11 @@ What was run
   ``spare_43_aoi22x1_22``, ``spare_43_aoi22x1_21`` and
   ``spare_43_nor2x1_9``) and +17.6 ps of hold at FF. The patch costs about
   230 ps there against the 197.3 ps that A0 keeps, so A1 misses setup.
-* Not run: the A1 sign-off, the XOR on the A1 GDS to the end, the top's
-  patch on a routed quad of the present flow (its figures above are from
-  the earlier run), the spare tables and map. The SRAM views are typical
+* On ``tile-a1-2``: ``make xor-a1-tile`` finds the XOR of A0's and A1's
+  GDS empty on all 42 layers below V1 (its damaged copy fails on M1 and the
+  gate layer), and sign-off's frozen check, run alone on A0's final
+  database, passes its 7 items.
+* Not run: the whole A1 sign-off, the top's patch on a routed quad of the
+  present flow (its figures above are from the earlier run), the spare
+  tables and map. The SRAM views are typical
   only, so every slack here is an estimate.

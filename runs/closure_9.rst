@@ -237,5 +237,25 @@ The patch costs about 230 ps on input 2's candidate path, against the
 197.3 ps that A0 keeps and the 166 to 184 ps of the plan. The spares are
 placed, so the cost can only come down through their wiring (the 98 ps
 slew at ``spare_43_aoi22x1_22`` drives two loads over a detour) or through
-more reserve in A0. A1's sign-off, the XOR on its GDS and the quad's A1
-did not run in this session.
+more reserve in A0.
+
+The XOR of A0's and A1's partition GDS below V1 (``make xor-a1-tile``) is
+empty, and its damaged copy fails on M1 and the gate layer::
+
+   layer     name                           A0 shapes   A1 shapes     XOR  texts
+   7/0       Gate drawing                      602219      602219       0      0
+   18/0      V0 drawing                       1206114     1206114       0      0
+   19/0      M1 drawing                        663316      663316       0      0
+   19/251    M1 pin                            466412      466412       0      0
+   PASS  layers_present   7/0, 18/0, 19/0 hold shapes in both
+   PASS  xor_below_v1     42 layers, XOR empty on every one
+   xor check: the damaged copy of wml_tile fails on 19/0 7/0
+
+``signoff run signoff/wml_tile_a1.toml -D a0=... --only frozen,routing``
+(its own ``--out``, SIGNOFF PARTIAL) passes the frozen check on A0's final
+database: placement, base layers with M1, clock tree, pins, pin order and
+outline::
+
+   PASS  frozen       7 of 7 items passed, 139 s
+
+A1's whole sign-off and the quad's A1 did not run in this session.
