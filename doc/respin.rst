@@ -320,7 +320,10 @@ VIA12s on the same M2 track, 54 nm apart, with 26 nm between the ends of
 their M2. Once the patch gives the two inputs different nets, the router's
 checker reports an end-of-line fault there (31 nm keep-out), which no
 routing can clear, since both vias stay. The route and check stages list
-such faults by name and leave them to sign-off's routing and DRC checks.
+such faults by name. Sign-off's routing check fails on them as well (run
+``tile-a1-2``), so the patch must not give two different nets to inputs
+whose A0 vias face each other on one track, or A0's tie wiring must put
+such vias on different tracks. Neither is done yet.
 
 Placement, the clock tree and every layer below V1 stay unchanged, which the
 A1 sign-off configurations check with their ``[frozen]`` table on A0's final
@@ -411,8 +414,9 @@ What was run
   230 ps there against the 197.3 ps that A0 keeps, so A1 misses setup.
 * On ``tile-a1-2``: ``make xor-a1-tile`` finds the XOR of A0's and A1's
   GDS empty on all 42 layers below V1 (its damaged copy fails on M1 and the
-  gate layer), and sign-off's frozen check, run alone on A0's final
-  database, passes its 7 items.
+  gate layer). Sign-off run with ``--only frozen,routing`` passes the
+  frozen check on A0's final database (7 items) and fails routing on 24
+  faults, 12 of them the end-of-line faults between kept pin vias.
 * Not run: the whole A1 sign-off, the top's patch on a routed quad of the
   present flow (its figures above are from the earlier run), the spare
   tables and map. The SRAM views are typical

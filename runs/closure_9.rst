@@ -252,10 +252,25 @@ empty, and its damaged copy fails on M1 and the gate layer::
    xor check: the damaged copy of wml_tile fails on 19/0 7/0
 
 ``signoff run signoff/wml_tile_a1.toml -D a0=... --only frozen,routing``
-(its own ``--out``, SIGNOFF PARTIAL) passes the frozen check on A0's final
-database: placement, base layers with M1, clock tree, pins, pin order and
-outline::
+(its own ``--out``) passes the frozen check on A0's final database
+(placement, base layers with M1, clock tree, pins, pin order and outline)
+and fails the routing check on 24 faults::
 
    PASS  frozen       7 of 7 items passed, 139 s
+   FAIL  routing      5 of 11 items passed, 555 s
+           fail rules/Corner_Spacing/M2: 4 ... a1_held_back_3 and a1_no_unicast_14 at 65.223 19.611 um
+           fail rules/Lef58EolKeepOut/M2: 12 ... _01623_ and u_router.u_allocator.reserve_clear[1] at 65.448 21.168 um
+           fail rules/Lef58EolKeepOut/M4: 3 ... _00049_ and _08350_ at 65.497 18.912 um
+           fail rules/Lef58SpacingEndOfLine/M2: 1, rules/Lef58SpacingEndOfLine/M4: 1
+           fail rules/Min_Area/M2: 3 ... u_router.u_allocator.request[1] at 60.129 26.577 um
+
+The 12 end-of-line faults on M2 are the ones between kept pin vias, so
+sign-off judges them as the router's checker does, and leaving them to it
+was wrong. Such a pair of vias cannot carry two nets at all. The patch's
+choice of spares has to avoid giving two different nets to inputs whose
+A0 vias face each other on one track, or A0's tie wiring has to put the
+vias of neighbouring spare inputs on different tracks. The M4 faults sit
+at ``_08350_``, the neighbour that the last check released and no round
+routed.
 
 A1's whole sign-off and the quad's A1 did not run in this session.

@@ -91,7 +91,7 @@ foreach {match type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
   }
   set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $dbu)}}]
   if {[llength $held] == 0 && [faces_pin_vias $layer $box $kept_vias $via_m2]} {
-    puts "a1 check: $type on $layer between the A0 pin vias of [string map {\\ ""} [join $names { and }]], left to sign-off"
+    puts "a1 check: $type on $layer between the A0 pin vias of [string map {\\ ""} [join $names { and }]], which no round can clear"
     incr pin_via_faults
     continue
   }

@@ -263,7 +263,8 @@ if {[file exists $drc_report]} {
     set box [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $dbu)}}]
     # Two kept vias of different nets, which were one tie net's in A0, can
     # face each other on one M2 track closer than the end-of-line rules
-    # allow. Neither can move, so the fault is left to sign-off's checks.
+    # allow. Neither can move, so no round clears such a fault; sign-off's
+    # routing check fails on it too (tile-a1-2).
     if {![string match *obstruction* $sources] && [faces_pin_vias $layer $box $a0_vias $via_m2]} {
       puts "a1 route: $type on $layer between the A0 pin vias of [string map {\\ ""} [join $names { and }]]"
       incr pin_via_faults

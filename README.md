@@ -95,11 +95,11 @@ routed it in five rounds with no VIA12 of the router's own (`tile-a1-2`).
 Routed and extracted, the patched nets read -33.0 ps of setup at SS and
 +17.6 ps of hold at FF, so A1 misses setup: the patch costs about 230 ps
 against the 197.3 ps that A0 keeps, where the estimate before routing was
-+2.7 ps. The router's checker also leaves 9 faults against held wires and
-16 end-of-line faults between kept A0 pin vias, which sign-off's routing
-check is to judge. The XOR of A0's and A1's partition GDS below V1 is
-empty (`make xor-a1-tile`), and sign-off's frozen check alone passes on
-A1. The partition pin order is in
++2.7 ps. The XOR of A0's and A1's partition GDS below V1 is empty (`make
+xor-a1-tile`), and sign-off's frozen check passes on A1, but its routing
+check fails on 24 faults, 12 of them end-of-line faults on M2 between A0
+pin vias of two inputs that shared a tie net in A0 and now carry different
+nets. The patch's choice of spares must avoid such pairs. The partition pin order is in
 [doc/wml_tile_pins.csv](doc/wml_tile_pins.csv), written by `make
 pin-order-tile` from `tile-route-9`. The quad's A1, the A1 sign-offs, the
 spare tables and map, the hand-off views and release 1.0 have not run.
