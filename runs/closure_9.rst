@@ -8,7 +8,7 @@ stage (7a5c2e5 changed it) and the quad, whose synthesis reads the
 partition's timing view, from synthesis. The quad's stages ran at 9daef21,
 which was pulled into the clone before the quad's make began. This is not
 a run from an empty build folder: on this machine that takes about seven
-hours, more than a working session, so the partition's stages up to
+hours, so the partition's stages up to
 detailed routing are those of ``tile-route-8`` (202ceda, same scripts).
 
 The quad's sign-off was started by hand with ``--record`` in place of the
@@ -148,7 +148,7 @@ Slew passes at every corner in both modes, so the six slew rows of
 ``signoff/pending`` were stale and made the electrical check fail; they are
 gone now (75a838d). A second whole run with the new rows was started and
 stopped after 40 minutes, since its DRC windows could not end before the
-session did, so the verdict with the present rows has not been seen. Every
+time available did, so the verdict with the present rows has not been seen. Every
 item that failed in this run is now under a pending row: port skew, a miss,
 and the two ``tool:`` rows, which were tried again and print what they
 printed before on 5,464 feed-through nets and ports.
@@ -273,4 +273,4 @@ vias of neighbouring spare inputs on different tracks. The M4 faults sit
 at ``_08350_``, the neighbour that the last check released and no round
 routed.
 
-A1's whole sign-off and the quad's A1 did not run in this session.
+A1's whole sign-off and the quad's A1 did not run.

@@ -187,7 +187,7 @@ VIA12 of the router's own, 8 end-of-line faults between kept A0 pin vias in
 every round, and 9 faults against held wires after the fifth (25 in the
 DRC column: those and 16 between kept pin vias, by the router's checker).
 Slack is that of the patched nets, extracted, at SS and FF, from the finish
-stage of 1391eac.
+stage of 1391eac. Sign-off's routing check alone fails on 24 faults.
 
 Records: `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
