@@ -24,25 +24,26 @@ proc flop {inst} {
   return [string match SDF* [base_of $inst]]
 }
 
-# The flow names a group's cells <group>_tie and <group>_<cell>_<index>
+# The flow names a group's cells <group>_tie, <group>_tie_b and
+# <group>_<cell>_<index>
 proc group_of {name} {
-  if {![regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} $name -> group] || [string match *_tie $name]} {
+  if {![regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} $name -> group] || [regexp {_tie(_b)?$} $name]} {
     return ""
   }
   return $group
 }
 
-# A spare is free while its inputs hang on its group's tie net and its output
-# drives nothing. A flop is free while its D is tied.
+# A spare is free while its inputs hang on its group's tie nets and its
+# output drives nothing. A flop is free while its D is tied.
 proc spare_free {inst} {
-  set tie "[group_of [$inst getName]]_low"
+  set ties [lmap suffix {"" _b} {set name "[group_of [$inst getName]]_low$suffix"}]
   if {[flop $inst]} {
     set net [[$inst findITerm D] getNet]
-    return [expr {$net ne "NULL" && [$net getName] eq $tie}]
+    return [expr {$net ne "NULL" && [$net getName] in $ties}]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie)} {
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
       return 0
     }
     if {[$iterm isOutputSignal] && $net ne "NULL"} {

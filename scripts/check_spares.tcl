@@ -66,7 +66,8 @@ if {$tree_buffers == 0} {
 }
 
 # SPARE GROUPS
-# The flow names a group's cells <group>_tie and <group>_<cell>_<index>
+# The flow names a group's cells <group>_tie, <group>_tie_b and
+# <group>_<cell>_<index>
 proc logic_master {master} {
   return [expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}]
 }
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {^(spare_.+)_(tie|[a-z0-9]+_[0-9]+)$} [$inst getName] -> group]} {
+  if {![regexp {^(spare_.+)_(tie|tie_b|[a-z0-9]+_[0-9]+)$} [$inst getName] -> group]} {
     if {[$master getType] eq "CORE"} {
       lappend logic_cells $inst
     }

@@ -12,7 +12,7 @@ set access_via [$access_tech findVia VIA12]
 # NETS ON SPARE OUTPUTS
 set access_pins {}
 foreach inst [$access_block getInsts] {
-  if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+  if {![string match spare_* [$inst getName]] || [regexp {_tie(_b)?$} [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -129,15 +129,35 @@ proc connect_cell_supplies {inst} {
   }
 }
 
-proc add_spare_cell {name master x y tie} {
+# Inputs take the two tie nets in turn from west to east. The router then
+# keeps the vias of neighbouring inputs apart, since they are on two nets,
+# and a metal-only change can give them two nets as well. On one tie net
+# A0 had put such vias on one M2 track with their ends 26 nm apart, which
+# revision A1 could not give to two nets (run tile-a1-2).
+proc add_spare_cell {name master x y ties} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $tie
+      set west ""
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {$west eq "" || $centre < $west} {
+            set west $centre
+          }
+        }
+      }
+      lappend inputs [list $west $iterm]
     }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $inputs] {
+    [lindex $entry 1] connect [lindex $ties [expr {$index % 2}]]
+    incr index
   }
   connect_cell_supplies $inst
   return $inst
@@ -164,30 +184,42 @@ proc nearest_scan_enable {x y scan_prefix} {
   return [[$best findITerm SE] getNet]
 }
 
-# One group at a spot: a tie cell and its net, then the cells of a recipe
-# ({base count ...}). Gate inputs hang on the tie. A spare flop takes the
+# A group's two tie cells, <group>_tie and <group>_tie_b, on the nets
+# <group>_low and <group>_low_b. Returns the cells and nets in that order.
+proc add_ties {name x y} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach suffix {"" _b} {
+    set tie_cell [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell TIELOx1]] ${name}_tie$suffix]
+    $tie_cell setLocation $x $y
+    $tie_cell setPlacementStatus PLACED
+    connect_cell_supplies $tie_cell
+    set tie [odb::dbNet_create $block ${name}_low$suffix]
+    [$tie_cell findITerm L] connect $tie
+    lappend held $tie_cell $tie
+  }
+  return $held
+}
+
+# One group at a spot: two tie cells and their nets, then the cells of a
+# recipe ({base count ...}). Gate inputs hang on the ties. A spare flop takes the
 # group's own clock net, the scan enable of the nearest scan flop and a tied
-# D, and joins a chain when the chains are stitched. Returns the tie cell,
-# the tie net and the gates, which set_spares_dont_touch marks once every
+# D, and joins a chain when the chains are stitched. Returns the tie cells,
+# their nets and the gates, which set_spares_dont_touch marks once every
 # group is connected, since a dont_touch net takes no new connection
 # (ODB-0373). Flops stay free of dont_touch, which would stop the clock tree
 # builder.
 proc insert_spare_group {name spot cells clock_net} {
   set block [ord::get_db_block]
   lassign $spot x y
-  set tie_cell [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell TIELOx1]] ${name}_tie]
-  $tie_cell setLocation $x $y
-  $tie_cell setPlacementStatus PLACED
-  connect_cell_supplies $tie_cell
-  set tie [odb::dbNet_create $block ${name}_low]
-  [$tie_cell findITerm L] connect $tie
-  set held [list $tie_cell $tie]
+  set held [add_ties $name $x $y]
+  set ties [list [lindex $held 1] [lindex $held 3]]
   set enable_net [nearest_scan_enable $x $y SDF]
 
   set serial 0
   foreach {base count} $cells {
     for {set i 0} {$i < $count} {incr i} {
-      set inst [add_spare_cell ${name}_[string tolower $base]_[incr serial] [kit_cell $base] $x $y $tie]
+      set inst [add_spare_cell ${name}_[string tolower $base]_[incr serial] [kit_cell $base] $x $y $ties]
       if {[string match SDF* $base]} {
         foreach {pin net} [list CLK $clock_net SE $enable_net] {
           [$inst findITerm $pin] disconnect

@@ -93,17 +93,14 @@ set held {}
 foreach {name spot cells clock} $groups {
   lassign $spot x y
   set enable_net [nearest_enable $x $y]
-  set tie_cell [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell TIELOx1]] ${name}_tie]
-  $tie_cell setLocation $x $y
-  $tie_cell setPlacementStatus PLACED
-  set tie [odb::dbNet_create $block ${name}_low]
-  [$tie_cell findITerm L] connect $tie
-  lappend held $tie_cell $tie
+  set ties [add_ties $name $x $y]
+  lappend held {*}$ties
+  set ties [list [lindex $ties 1] [lindex $ties 3]]
   array unset serial
   foreach {base count} $cells {
     for {set i 0} {$i < $count} {incr i} {
       set cell_name ${name}_[string tolower $base]_[expr {[incr serial($base)] - 1}]
-      set inst [add_spare_cell $cell_name [kit_cell $base] $x $y $tie]
+      set inst [add_spare_cell $cell_name [kit_cell $base] $x $y $ties]
       if {[string match SDF* $base]} {
         foreach {pin net} [list CLK $clock SE $enable_net] {
           [$inst findITerm $pin] disconnect

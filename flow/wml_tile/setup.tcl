@@ -23,11 +23,12 @@ set respin_patch_net_count 10
 
 # A1 RESERVE
 # Revision A1 adds three or four levels of x1 spare cells to every path
-# through the patch nets, measured at 166 to 184 ps on the A0 databases, so
-# A0 keeps 190 ps of setup slack there for them. Repair therefore works to a
-# bound shorter by that much on those paths alone. The bound lives only in
-# the repair session and never reaches the constraints that sign-off reads.
-set respin_reserve_ps 190
+# through the patch nets. Estimated at 166 to 184 ps on placed databases,
+# the patch cost 230 ps routed and extracted (run tile-a1-2), so A0 keeps
+# 240 ps of setup slack there for it. Repair therefore works to a bound
+# shorter by that much on those paths alone. The bound lives only in the
+# repair session and never reaches the constraints that sign-off reads.
+set respin_reserve_ps 240
 
 proc repair_setup_with_reserve {args} {
   set nets [get_nets $::respin_patch_nets]
