@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] wires.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -276,13 +278,13 @@ proc manhattan {a b} {
 }
 
 # SPARE CELLS
-# A spare is free while its inputs hang on its group's tie net and its output
+# A spare is free while its inputs hang on its group's tie nets and its output
 # on its own access stub, a net of that pin alone. A flop is free while its
 # D is tied. A gate without the stub is never taken, because its first via
 # would change M1.
 proc tied {iterm} {
   set net [$iterm getNet]
-  return [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
+  return [expr {$net ne "NULL" && [regexp {^spare_.+_low(_b)?$} [$net getName]]}]
 }
 
 proc access_stub {iterm} {
@@ -322,7 +324,7 @@ proc spare_group {inst} {
 
 set spare_cells {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![regexp {_tie(_b)?$} [$inst getName]]} {
     lappend spare_cells $inst
   }
 }
@@ -339,14 +341,104 @@ proc spare_counts {{free_only 0}} {
   return $counts
 }
 
+# FACING PIN VIAS
+# Where two inputs of a group sit side by side on one tie net, A0 can put
+# their VIA12s on one M2 track with their ends 26 nm apart, closer than
+# M2's 31 nm end-to-end spacing. Only one net may own such a pair, and
+# neither via can go, so a spare is taken only where no facing pair of its
+# inputs, or of one of its inputs and a neighbour's, would carry two nets.
+# The flow now gives neighbouring inputs two tie nets, which A0's router
+# keeps apart, and this rule then passes over no spare.
+set facing_gap [expr {round(0.031 * $dbu)}]
+foreach box [[[[ord::get_db] getTech] findVia VIA12] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M2"} {
+    set via_m2_width [expr {[$box xMax] - [$box xMin]}]
+  }
+}
+array set facing {}
+set facing_pairs 0
+foreach net [$block getNets] {
+  if {![regexp {^spare_.+_low(_b)?$} [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set points [wire_via_points [$net getWire] VIA12]
+  set on_track [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    foreach point [points_on_pin $iterm M1 $points] {
+      lassign $point x y
+      dict lappend on_track $y [list $x $key]
+    }
+  }
+  dict for {y vias} $on_track {
+    set vias [lsort -integer -index 0 $vias]
+    for {set i 1} {$i < [llength $vias]} {incr i} {
+      lassign [lindex $vias [expr {$i - 1}]] x1 key1
+      lassign [lindex $vias $i] x2 key2
+      if {$key1 ne $key2 && $x2 - $x1 - $via_m2_width < $facing_gap} {
+        lappend facing($key1) $key2
+        lappend facing($key2) $key1
+        incr facing_pairs
+      }
+    }
+  }
+}
+puts "a1 spares: $facing_pairs pairs of tie vias face each other on one M2 track"
+array set untied {}
+
+# The pins of a spare that are to share one net, a list of pin lists, and
+# the inputs left out of it stay on the tie. True when a facing pair
+# would carry two nets.
+proc faces_other_net {inst pattern} {
+  set class [dict create]
+  set index 0
+  foreach pins $pattern {
+    incr index
+    foreach pin $pins {
+      dict set class $pin $index
+    }
+  }
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set key "$name $pin"
+    if {![info exists ::facing($key)]} {
+      continue
+    }
+    set own [expr {[dict exists $class $pin] ? [dict get $class $pin] : 0}]
+    foreach other $::facing($key) {
+      lassign $other other_inst other_pin
+      if {$other_inst eq $name} {
+        set theirs [expr {[dict exists $class $other_pin] ? [dict get $class $other_pin] : 0}]
+        if {$theirs != $own} {
+          return 1
+        }
+      } elseif {$own != 0 || [info exists ::untied($other)]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Nearest free spare of a kind to a point. A flop must also hang on the clock named.
-proc take_spare {base point {clock ""}} {
+proc take_spare {base point {clock ""} {pattern {}}} {
   set best ""
   foreach inst $::spare_cells {
     if {[base_of $inst] ne $base || [info exists ::spare_taken([$inst getName])] || ![spare_free $inst]} {
       continue
     }
     if {$clock ne "" && [clock_source [pin_net $inst CLK]] ne $clock} {
+      continue
+    }
+    if {[faces_other_net $inst $pattern]} {
+      incr ::facing_skipped
       continue
     }
     set distance [manhattan [centre $inst] $point]
@@ -359,9 +451,16 @@ proc take_spare {base point {clock ""}} {
     stop "no free $base spare[expr {$clock eq "" ? "" : " on $clock"}]"
   }
   set ::spare_taken([$best getName]) 1
+  foreach pins $pattern {
+    foreach pin $pins {
+      set key "[$best getName] $pin"
+      set ::untied($key) 1
+    }
+  }
   $best setDoNotTouch 0
   return $best
 }
+set facing_skipped 0
 
 proc mean_point {points} {
   set sum_x 0
@@ -415,8 +514,17 @@ proc connect_inputs {role inputs} {
   lappend ::patch_inputs($role) {*}$inputs
 }
 
-proc patch_gate {role base inputs output {toward {}}} {
-  set inst [take_spare $base [inputs_point $inputs $toward]]
+# A gate whose inputs are joined later names in pattern the pins that are
+# to share one net.
+proc patch_gate {role base inputs output {toward {}} {pattern {}}} {
+  if {[llength $pattern] == 0} {
+    set shared [dict create]
+    foreach {pin net} $inputs {
+      dict lappend shared $net $pin
+    }
+    set pattern [dict values $shared]
+  }
+  set inst [take_spare $base [inputs_point $inputs $toward] "" $pattern]
   lappend ::patch_roles $role
   set ::patch_inst($role) $inst
   set ::patch_inputs($role) {}
@@ -431,7 +539,7 @@ proc patch_gate {role base inputs output {toward {}}} {
 # A spare flop on a clock, taken before the logic of its D exists. Its QN
 # keeps the net that the scan chain gave it.
 proc patch_flop {role clock point} {
-  set inst [take_spare SDFHx1 $point $clock]
+  set inst [take_spare SDFHx1 $point $clock {D}]
   lappend ::patch_roles $role
   set ::patch_inst($role) $inst
   set ::patch_inputs($role) {}
@@ -504,6 +612,7 @@ proc nearest {place points} {
 }
 
 proc report_patch {level limit} {
+  puts "a1 $level: $::facing_skipped nearer spares passed over, where two facing tie vias would carry two nets"
   puts "\nA1 patch of $level"
   puts [format "%-20s %-28s %-8s %16s %9s" role spare cell "at (um)" "reach um"]
   set gates 0

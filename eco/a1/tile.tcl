@@ -168,9 +168,10 @@ set halves {{{1 2} {3 4}} {{0 2} {3 4}} {{0 3} {1 4}} {{0 2} {1 4}} {{0 3} {1 2}
 # so that each gate of the three levels sits by the gate that it drives.
 for {set i 0} {$i < $ports} {incr i} {
   set request($i) [patch_gate request_$i NOR2x1 {} "u_router.u_allocator.request\[$i\]" \
-    [lmap iterm $request_loads($i) {centre [$iterm getInst]}]]
+    [lmap iterm $request_loads($i) {centre [$iterm getInst]}] {A B}]
   set request_point [centre $patch_inst(request_$i)]
-  set held_back($i) [patch_gate held_back_$i AOI22x1 {} a1_held_back_$i [list $request_point]]
+  set held_back($i) [patch_gate held_back_$i AOI22x1 {} a1_held_back_$i [list $request_point] \
+    {A1 A2 {B1 B2}}]
   set absent($i) [patch_gate absent_$i INVx1 [list A $candidate($i)] a1_absent_$i [list $request_point]]
 }
 
