@@ -129,11 +129,8 @@ proc connect_cell_supplies {inst} {
   }
 }
 
-# Inputs take the two tie nets in turn from west to east. The router then
-# keeps the vias of neighbouring inputs apart, since they are on two nets,
-# and a metal-only change can give them two nets as well. On one tie net
-# A0 had put such vias on one M2 track with their ends 26 nm apart, which
-# revision A1 could not give to two nets (run tile-a1-2).
+# Inputs take the two tie nets in turn from west to east, and again along
+# each row once placement is legal (alternate_spare_ties).
 proc add_spare_cell {name master x y ties} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -232,6 +229,81 @@ proc insert_spare_group {name spot cells clock_net} {
     }
   }
   return $held
+}
+
+# Once placement is legal, each group's inputs take its two tie nets in
+# turn along each row from west to east, across cell edges too, and the
+# spare cells are held in place. The router then keeps the VIA12s of
+# neighbouring inputs apart, since they are on two nets, and a metal-only
+# change can give them two nets as well. On one tie net A0 had put such
+# vias on one M2 track with their ends 26 nm apart, or at the corners of
+# two neighbouring cells, which revision A1 could not give to two nets
+# (runs tile-a1-2 and tile-a1-3).
+proc alternate_spare_ties {} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach tie [$block getNets] {
+    if {![regexp {^spare_.+_low$} [$tie getName]]} {
+      continue
+    }
+    set ties [list $tie [$block findNet [$tie getName]_b]]
+    if {[lindex $ties 1] eq "NULL"} {
+      error "spares: [$tie getName] has no second tie net"
+    }
+    set inputs {}
+    foreach net $ties {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [$iterm getBBox]
+          lappend inputs [list [lindex [[$iterm getInst] getLocation] 1] \
+            [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+        }
+      }
+    }
+    set row ""
+    set index 0
+    foreach entry [lsort -command compare_row_x $inputs] {
+      lassign $entry y x iterm
+      if {$y ne $row} {
+        set row $y
+        set index 0
+      }
+      set net [lindex $ties [expr {$index % 2}]]
+      incr index
+      if {[$iterm getNet] eq $net} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach tie_net $ties {
+        $tie_net setDoNotTouch 0
+      }
+      $iterm disconnect
+      $iterm connect $net
+      foreach tie_net $ties {
+        $tie_net setDoNotTouch 1
+      }
+      $inst setDoNotTouch $held
+      incr changed
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  return $changed
+}
+
+proc compare_row_x {a b} {
+  foreach index {0 1} {
+    set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$difference != 0} {
+      return [expr {$difference < 0 ? -1 : 1}]
+    }
+  }
+  return 0
 }
 
 proc set_spares_dont_touch {objects} {

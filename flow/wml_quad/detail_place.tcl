@@ -16,6 +16,7 @@ connect_supplies $design_power $design_ground
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+puts "spares: [alternate_spare_ties] inputs moved to the other tie net of their group"
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -8,6 +8,7 @@ open_stage $::env(INPUT) {slow fast}
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+puts "spares: [alternate_spare_ties] inputs moved to the other tie net of their group"
 check_placement -verbose
 estimate_parasitics -placement
 
