@@ -480,7 +480,10 @@ group's own extent. Spare flops hang on an ungated leaf of their own
 domain's tree, which reaches ``clk`` (or ``pclk``) through buffers and
 inverters alone, and sit in a chain of that domain. A1 cannot change the
 tree, and a flop behind a clock gate would miss every edge while its gate is
-closed. Every spare input is tied.
+closed. Every spare input is tied. A group has two tie cells, and the inputs
+of its cells take the two tie nets in turn from west to east, so the router
+keeps the VIA12s of neighbouring inputs apart and A1 can give them two
+nets.
 
 The top's logic is thin and spread along the spine and the edges, so reach
 sets the number of its groups (about 60 on a 30 um grid with 23 um of
@@ -526,10 +529,10 @@ serves all four instances.
   candidate. Counted at gate level on the placed A0 partition it takes 25 of
   the 30 spare gates, from the two groups beside the allocator, and adds
   three levels after the candidate nets and four from the reservation term
-  (Sequim-WML respin). Measured on the A0 databases, the patch costs 166 to
-  184 ps on those paths, more than the first estimate, so A0 keeps at least
-  190 ps of setup slack at SS on every path through the candidate and
-  reservation nets.
+  (Sequim-WML respin). Estimated on placed A0 databases, the patch costs
+  166 to 184 ps on those paths. Routed and extracted it cost 230 ps (run
+  ``tile-a1-2``), so A0 keeps at least 240 ps of setup slack at SS on every
+  path through the candidate and reservation nets.
 * (b) Sticky AXI4 error flag. STATUS bit 16 is reserved and reads 0 in A0.
   In A1 a flag on ``clk`` is set by a SLVERR or DECERR response on a weight
   fetch, brought to ``pclk`` by a two-flop synchronizer and cleared by

@@ -14,7 +14,8 @@ This note counts the change at gate level against A0 before RTL freeze. If
 it did not fit, A0 would have to change now, because A1 can add no cell. The
 count fits in spares at both levels. The partition's change did not fit in
 the 150 ps setup reserve that the plan gave it (see "Slack" and "What A0
-must keep"), so A0's repair now keeps 190 ps on the patch nets.
+must keep"), so A0's repair kept 190 ps on the patch nets, and keeps 240 ps
+since the routed patch cost 230 ps.
 
 
 The change
@@ -270,9 +271,11 @@ What A0 must keep
   leaves A1 a few picoseconds. The flow keeps it from commit 615bb0d on;
   on the first database built with it (run ``tile-route-2``, after global
   routing, clock tree built, placement parasitics) the reserve check reads
-  215.6 ps at worst over the ten patch nets. The check on the routed and
-  extracted database is still to be made. A written false path for the reservation OR into the pair
-  gates is worth 18 to 32 ps.
+  215.6 ps at worst over the ten patch nets. On the routed and extracted
+  databases it read 197.3 ps (``tile-route-9``), while the routed patch
+  cost 230 ps there (``tile-a1-2``), so the reserve is now 240 ps. A
+  written false path for the reservation OR into the pair gates is worth
+  18 to 32 ps.
 * The allocator groups must keep at least ten AOI22, five AO22 and five
   each of NOR2 and INV between them. Today they give all their NOR2 but one
   and all their AO22 but one.
@@ -289,7 +292,7 @@ query:
 
 * ``eco/a1/tile.tcl`` and ``eco/a1/quad.tcl`` map the patch onto free spare
   cells of a copy of A0's final database. A spare is free while its inputs
-  hang on its group's tie net and its output on its own access stub (below).
+  hang on its group's tie nets and its output on its own access stub (below).
   Each gate takes the free spare of its kind nearest the logic that it
   joins, and a flop must also hang on the clock that it needs.
 * ``eco/a1/changed_nets.tcl`` compares the patched copy with A0 and lists
@@ -321,9 +324,12 @@ their M2. Once the patch gives the two inputs different nets, the router's
 checker reports an end-of-line fault there (31 nm keep-out), which no
 routing can clear, since both vias stay. The route and check stages list
 such faults by name. Sign-off's routing check fails on them as well (run
-``tile-a1-2``), so the patch must not give two different nets to inputs
-whose A0 vias face each other on one track, or A0's tie wiring must put
-such vias on different tracks. Neither is done yet.
+``tile-a1-2``). The patch now passes over a spare where a facing pair would
+carry two nets, which on ``tile-route-9`` excluded 34 of the 90 AO22
+spares and took the reservation ORs up to 34 um from their logic
+(``tile-a1-3``, -96.2 ps of setup). A0's groups therefore have two tie
+nets, which the inputs take in turn from west to east, so that A0's router
+keeps the vias of neighbouring inputs apart.
 
 Placement, the clock tree and every layer below V1 stay unchanged, which the
 A1 sign-off configurations check with their ``[frozen]`` table on A0's final
@@ -412,6 +418,14 @@ What was run
   ``spare_43_aoi22x1_22``, ``spare_43_aoi22x1_21`` and
   ``spare_43_nor2x1_9``) and +17.6 ps of hold at FF. The patch costs about
   230 ps there against the 197.3 ps that A0 keeps, so A1 misses setup.
+* ``make a1-tile`` on ``tile-route-9`` with the facing-via rule (run
+  ``tile-a1-3``): 92 pairs of tie vias face each other, 185 nearer spares
+  are passed over, and the reservation ORs come from groups up to 34 um
+  away (estimate -31.7 ps). Five rounds leave no fault between kept pin
+  vias at the router, 9 faults on the routed nets and 3 corner-spacing
+  faults between kept vias of neighbouring cells at the check. Extracted,
+  the patched nets read -96.2 ps of setup at SS and +22.9 ps of hold at
+  FF. This run led to A0's two tie nets and the 240 ps reserve.
 * On ``tile-a1-2``: ``make xor-a1-tile`` finds the XOR of A0's and A1's
   GDS empty on all 42 layers below V1 (its damaged copy fails on M1 and the
   gate layer). Sign-off run with ``--only frozen,routing`` passes the
