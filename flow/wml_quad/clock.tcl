@@ -128,13 +128,59 @@ foreach iterm [loads_of $hub_net] {
 set spine_net [add_clock_buffer clock_spine BUFx16f $center_x [expr {$center_y - 2 * $row_height}] \
   $hub_net $spine_loads]
 
+# AXI4 PORT REGISTERS
+# The registers of the AXI4 ports stand at the spine's west end, about 130 um
+# from the spine's root. On the spine's tree they hung on leaves fed by
+# level buffers 75 um away, which read 30 to 50 ps later routed than placed
+# (run quad-route-9) and broke the port skew. They get a tree of their own,
+# rooted among them and fed from the hub. The balance lengthens that feed
+# last, by stages spread along the way, to the mean of the top's other
+# registers. Fed from the spine's root, the 120 um feed and the tree's own
+# levels left them 42 ps late at placement.
+set axi_edge [expr {[$die xMin] + [um 40.0]}]
+set axi_registers {}
+foreach port [get_ports axi_*] {
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -flat -endpoints_only]
+  } else {
+    set pins [get_fanin -to $port -flat -startpoints_only]
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $spine_net && [lindex [$inst getLocation] 0] < $axi_edge} {
+      dict set axi_registers [$inst getName] $clock_pin
+    }
+  }
+}
+if {[dict size $axi_registers] == 0} {
+  error "clock: no register of the AXI4 ports within 40 um of the west edge"
+}
+set axi_x 0
+set axi_y 0
+foreach iterm [dict values $axi_registers] {
+  lassign [center_of [[$iterm getInst] getBBox]] x y
+  incr axi_x $x
+  incr axi_y $y
+}
+set axi_x [expr {$axi_x / [dict size $axi_registers]}]
+set axi_y [expr {$axi_y / [dict size $axi_registers]}]
+set axi_net [add_clock_buffer clock_axi BUFx16f $axi_x [expr {$axi_y - $axi_y % $row_height}] $hub_net \
+  [dict values $axi_registers]]
+set axi_keys [lmap iterm [dict values $axi_registers] {key_of $iterm}]
+puts "clock: [dict size $axi_registers] registers of the AXI4 ports on clock_axi"
+
 # SPINE TREE
 # The tree builder puts memories and clock gates on a tree of their own that
 # runs well ahead of the registers, so they leave the net while it builds
 # and are hung afterwards on delay chains of their own.
 set spine_registers {}
 foreach iterm [loads_of $spine_net] {
-  if {[lsearch -exact $late_sinks $iterm] < 0} {
+  if {[lsearch -exact $late_sinks $iterm] < 0 && [[$iterm getInst] getName] ne "clock_axi"} {
     lappend spine_registers [key_of $iterm]
   }
 }
@@ -155,7 +201,7 @@ foreach inst [$block getInsts] {
 # words. A Tcl list would brace escaped names such as
 # u_injector.g_slice\[0\].inject_clk, and the braces would stay in the name
 # (CTS-0056).
-set tree_nets [concat [$spine_net getName] [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
+set tree_nets [concat [$spine_net getName] [$axi_net getName] [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] \
   [$pclk_net getName]]
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
@@ -234,16 +280,27 @@ proc remove_clock_buffer {head} {
 
 # A stage that leaves the sinks further from the target than they were
 # comes out again, and the chain ends there.
+# A chain that spans a long way holds a buffer every 25 um, as far as its
+# gap takes about 30 ps a stage, and a delay cell only where its segments
+# are under 10 um. In run quad-route-10b
+# the AXI4 registers' chain had one delay cell halfway along 120 um, which
+# read 454 ps of slew and 238 ps of delay on global routes against a
+# placement estimate some 120 ps shorter.
 proc lengthen {name head target keys} {
   set source [[[[$head getNet] getFirstOutput] getInst] getLocation]
   set sink [[$head getInst] getLocation]
+  set span [expr {(abs([lindex $source 0] - [lindex $sink 0]) + abs([lindex $source 1] - [lindex $sink 1]))
+    / double($::dbu)}]
+  estimate_parasitics -placement
+  set repeaters [expr {max(0, min(int(ceil($span / 25.0)) - 1,
+    int(floor(($target - [mean_arrival $keys slow]) / 30.0))))}]
   set chain {}
   set gap ""
   while {1} {
     estimate_parasitics -placement
     set last_gap $gap
     set gap [expr {$target - [mean_arrival $keys slow]}]
-    if {[llength $chain] > 0 && abs($gap) > abs($last_gap)} {
+    if {[llength $chain] > $repeaters && abs($gap) > abs($last_gap)} {
       remove_clock_buffer $head
       set chain [lrange $chain 0 end-1]
       set gap $last_gap
@@ -251,15 +308,23 @@ proc lengthen {name head target keys} {
       estimate_parasitics -placement
       break
     }
-    if {$gap < 10.0} {
+    if {[llength $chain] >= $repeaters && $gap < 10.0} {
       break
     }
-    set cell [expr {$gap > 150.0 ? "HB4xp67" : ($gap > 30.0 ? "BUFx4" : "BUFx2")}]
+    set segment [expr {$span / ([llength $chain] + 2)}]
+    if {[llength $chain] < $repeaters} {
+      set cell BUFx4
+    } elseif {$gap > 150.0 && $segment < 10.0} {
+      set cell HB4xp67
+    } else {
+      set cell [expr {$gap > 30.0 ? "BUFx4" : "BUFx2"}]
+    }
     lappend chain [add_clock_buffer clock_delay_${name}_[llength $chain] $cell {*}$sink \
       [$head getNet] [list $head]]
     spread $chain $source $sink
   }
-  puts [format "clock: %s chain of %d stages, %.1f ps short of the target" $name [llength $chain] $gap]
+  puts [format "clock: %s chain of %d stages over %.0f um, %.1f ps short of the target" $name [llength $chain] \
+    $span $gap]
 }
 
 proc spread {chain source sink} {
@@ -301,7 +366,9 @@ foreach iterm $late_sinks {
   }
 }
 # Each group's driver stands in the row beyond the edge of the group nearer
-# its clock pins.
+# its clock pins. It is fed from the hub and lengthened last, as the AXI4
+# port registers are: on the spine's root the west staging files read 57 ps
+# late once those registers had left the spine's tree.
 dict for {group pins} $memory_groups {
   set left [$die xMax]
   set right 0
@@ -322,12 +389,10 @@ dict for {group pins} $memory_groups {
     set y [expr {$low - [um 1.08] - 2 * $row_height}]
   }
   set y [expr {$y - $y % $row_height}]
-  add_clock_buffer clock_memory_$group BUFx16f [expr {($left + $right) / 2}] $y $spine_net $pins
+  add_clock_buffer clock_memory_$group BUFx16f [expr {($left + $right) / 2}] $y $hub_net $pins
   foreach pin [get_pins -of_objects [get_nets clock_memory_${group}_output]] {
     dict set sta_pins [key_of [sta::sta_to_db_pin $pin]] $pin
   }
-  set head [[$block findInst clock_memory_$group] findITerm A]
-  lengthen memory_$group $head $spine_mean [lmap iterm $pins {key_of $iterm}]
 }
 
 # Partitions against the top. A partition's registers see its pin's
@@ -377,6 +442,15 @@ if {$gap > 0} {
   }
 }
 
+# Memories and the AXI4 port registers against the top's other registers
+set register_mean [mean_arrival $top_registers slow]
+dict for {group pins} $memory_groups {
+  lengthen memory_$group [[$block findInst clock_memory_$group] findITerm A] $register_mean \
+    [lmap iterm $pins {key_of $iterm}]
+}
+lengthen axi [[$block findInst clock_axi] findITerm A] $register_mean $axi_keys
+lappend top_registers {*}$axi_keys
+
 # CLOCK TREE REPORT
 proc arrival_row {label keys} {
   return [format "%-34s %8.1f %8.1f" $label [mean_arrival $keys slow] [mean_arrival $keys fast]]
@@ -395,6 +469,7 @@ foreach iterm $partition_pins {
   lappend lines [arrival_row "[[$iterm getInst] getName] clk pin" [list $key]]
 }
 lappend lines [arrival_row "top registers, mean" $top_registers]
+lappend lines [arrival_row "AXI4 port registers, mean" $axi_keys]
 foreach corner {slow fast} {
   set offset [expr {[partition_arrival $corner] - [mean_arrival $top_registers $corner]}]
   lappend lines [format "partition registers against the top's, %s: %+.1f ps (view insertion %.1f ps)" \
