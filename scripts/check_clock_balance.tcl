@@ -45,7 +45,8 @@ if {[llength $missing] > 0} {
 # write_timing_model states the clock insertion as clock tree path arcs on
 # the clk pin, scalar and in the library's time unit. The late one reaches
 # the partition's latest register and the early one its earliest. The flow
-# balances the latest against the top's mean, and so does this check.
+# balances their midpoint, near the partition's mean register, against the
+# top's mean, and so does this check.
 set stream [open $view]
 set text [read $stream]
 close $stream
@@ -167,7 +168,7 @@ if {[llength $reasons] > 0} {
 
 set lines [list [format "%-28s %9s %9s %9s" "clk arrival, ps ($corner)" "pin" "registers" "offset"]]
 foreach partition $partitions {
-  set registers [expr {$arrival($partition) + $insertion(max)}]
+  set registers [expr {$arrival($partition) + ($insertion(max) + $insertion(min)) / 2.0}]
   set offset($partition) [expr {$registers - $top_mean}]
   lappend lines [format "%-28s %9.1f %9.1f %+9.1f" $partition $arrival($partition) $registers $offset($partition)]
 }
@@ -201,10 +202,10 @@ foreach partition $partitions {
   }
 }
 if {[llength $beyond] == 0} {
-  pass partition_balance [format "every partition's latest register within %.1f ps of the top's mean at %s, at most %s ps (%s)" \
+  pass partition_balance [format "every partition's registers (insertion midpoint) within %.1f ps of the top's mean at %s, at most %s ps (%s)" \
     [expr {abs($offset($worst))}] $corner $bar $worst]
 } else {
-  fail partition_balance "latest register against the top's mean at $corner over $bar ps: [join $beyond {, }]"
+  fail partition_balance "registers (insertion midpoint) against the top's mean at $corner over $bar ps: [join $beyond {, }]"
 }
 
 finish

@@ -401,7 +401,12 @@ dict for {group pins} $memory_groups {
 # partition is written with ideal clocks, and every clock-to-output arc in
 # it is then shorter than the shortest insertion that it states. The
 # fastest output of a routed view leaves before its longest insertion at
-# the fast corner, so the test takes the shortest.
+# the fast corner, so the test takes the shortest. The top is balanced
+# against the midpoint of the shortest and longest insertion, near the
+# partition's mean register. Against the longest, the top's registers sat
+# 48 ps (SS) and 15 ps (FF) after the mean of all the quad's registers in
+# the flat analysis of run quad-route-10, which the AXI4 inputs' hold
+# missed by 2.4 ps at FF.
 proc view_insertion {lib} {
   set stream [open $lib]
   set text [read $stream]
@@ -421,7 +426,7 @@ proc view_insertion {lib} {
       $lib $shortest $fastest]
     return 0.0
   }
-  return $insertion
+  return [expr {($insertion + $shortest) / 2.0}]
 }
 
 array set insertion [list slow [view_insertion $tile_view(slow)] fast [view_insertion $tile_view(fast)]]
@@ -472,7 +477,7 @@ lappend lines [arrival_row "top registers, mean" $top_registers]
 lappend lines [arrival_row "AXI4 port registers, mean" $axi_keys]
 foreach corner {slow fast} {
   set offset [expr {[partition_arrival $corner] - [mean_arrival $top_registers $corner]}]
-  lappend lines [format "partition registers against the top's, %s: %+.1f ps (view insertion %.1f ps)" \
+  lappend lines [format "partition registers against the top's, %s: %+.1f ps (view insertion midpoint %.1f ps)" \
     $corner $offset $insertion($corner)]
 }
 foreach corner {slow fast} {
