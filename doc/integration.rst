@@ -73,14 +73,20 @@ Clock
   the spine's west end.
 * The top's trunk runs from the ``clk`` pin along the spine, south of the
   keep-out, to a hub at the block's center: four BUFx12f stages and the
-  hub, about 130 ps at SS. Four equal branches (one BUFx24 each, about
-  35 ps) feed the partitions' ``clk`` pins, and the spine's own tree hangs
-  on the hub behind a delay chain that matches it to the partitions.
-* Each partition's tree adds about 250 ps at SS: a root buffer, two
-  levels, the leaf buffers, the clock gate of each buffer slice and two
-  levels behind it. The top's registers, the partitions' registers and the
-  memories are balanced to one mean arrival of about 415 ps at SS (run
-  ``quad-route-6``, flat analysis).
+  hub, about 140 ps at SS. Four equal branches (one BUFx24 each, about
+  50 ps) feed the partitions' ``clk`` pins, and the spine's own tree hangs
+  on the hub behind a delay chain that matches it to the partitions. The
+  registers of the AXI4 ports at the west end have a tree of their own,
+  and so does each group of memories, each fed from the hub by a chain of
+  buffers no more than 25 um apart.
+* Each partition's tree adds 191 to 263 ps at SS from its ``clk`` pin to
+  its earliest and latest register: a root buffer, two levels, the leaf
+  buffers, the clock gate of each buffer slice and two levels behind it.
+  The top's registers and memories are balanced against the midpoint, near
+  the partitions' mean register. In run ``quad-route-10``, balanced against
+  the latest, all the quad's registers had a mean arrival of 417 ps at SS
+  and the top's 461 ps (flat analysis); the midpoint took the top's mean
+  50 ps earlier at the clock stage (``quad-route-11``).
 * The latency could shrink by about a fifth: the trunk in fewer, larger
   stages on M7, and one level fewer behind each slice's clock gate, which
   drives about fifteen registers. Each 10 ps of latency saved takes 1 ps

@@ -39,6 +39,11 @@ tile-a1-1        9071289   wml_tile  A1 routing      (27)        n/a      n/a   
 tile-route-9     4d53559   wml_tile  GDS, sign-off   +2.1 (28)   0        +3.9   0         0    4,024 um2 cells, 128.3 x 128.0 um
 quad-route-9     9daef21   wml_quad  GDS, sign-off   +4.7 (29)   0        +5.8   0         0    1,576 um2 cells, 266.8 x 307.8 um
 tile-a1-2        1391eac   wml_tile  A1 extracted    -33.0 (30)  n/a      +17.6  n/a       25   25 spare gates on tile-route-9
+quad-route-10a   (31)      wml_quad  clock           n/a         n/a      n/a    n/a       n/a  stopped: AXI4 tree 42 ps late
+quad-route-10b   (31)      wml_quad  global route    -50.6       n/a      -92.8  n/a       n/a  stopped: GRT-0116
+quad-route-10    67df585   wml_quad  GDS, sign-off   +5.2 (32)   0        +9.4   0         0    1,546 um2 cells, 266.8 x 307.8 um
+tile-a1-3        4db80de   wml_tile  A1 extracted    -96.2 (33)  n/a      +22.9  n/a       12   25 spare gates on tile-route-9
+quad-route-11    (34)      wml_quad  clock           -2.9 (34)   -13.6    +6.2   n/a       n/a  1,582 um2 cells, routing under way
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -189,7 +194,33 @@ DRC column: those and 16 between kept pin vias, by the router's checker).
 Slack is that of the patched nets, extracted, at SS and FF, from the finish
 stage of 1391eac. Sign-off's routing check alone fails on 24 faults.
 
-Records: `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+(31) The quad's stages from the clock tree on, in a copy of
+``quad-route-9``'s build folder, with ``clock.tcl`` changed between the
+runs and committed in its final form in 67df585. ``quad-route-10a`` fed
+the AXI4 registers' tree from the spine's root and was stopped at the
+clock stage. ``quad-route-10b`` fed it and the memories from the hub with
+one delay cell halfway along 120 um; the figures are global routing's
+before repair, and the reroute after 1,031 hold buffers stopped on
+congestion.
+
+(32) ``quad-route-10``, the same build folder, the partition views of
+``tile-route-9``. Sign-off's figures: SIGNOFF FAIL, 25 checks, on the three
+port skew rows that it made stale (26.6 ps at SS), and on levels and
+record, which found no sign-off report of the partition in that folder.
+``make flat-timing`` misses hold at FF by 2.4 ps at the AXI4 read-data
+inputs.
+
+(33) ``make a1-tile`` on ``tile-route-9`` with spares chosen clear of
+facing tie vias: the reservation ORs came from groups up to 34 um away. The
+DRC column counts the router's checker after the fifth round: 9 faults on
+the routed nets and 3 corner-spacing faults between kept pin vias.
+
+(34) The clock stage of ``quad-route-10``'s folder again, with the top
+balanced against the midpoint of the partitions' insertion (committed
+with this record); the figure is the clock stage's setup after repair,
+from the run's log. The routed stages were running when this was written.
+
+Records: `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.

@@ -12,44 +12,49 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-9`, made by `make
+*The quad `wml_quad` routed (run `quad-route-10`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
-clock nets. The partition alone (run `tile-route-9`) is in
+clock nets with the buffered chains from the hub to the AXI4 registers and
+the memories. The partition alone (run `tile-route-9`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
 ## Targets and results
 
-Revision A0. The figures come from one `make signoff` (THREADS=8,
-SIGNOFF_JOBS=4) in the build folder of `tile-route-8`, started at 4d53559:
-the partition's stages ran again from its ECO stage (`tile-route-9`) and
-the quad's from synthesis at 9daef21 (`quad-route-9`), see
-[runs/closure_9.rst](runs/closure_9.rst). It is not a run from an empty
-build folder, which takes about seven hours on this machine. The README's
-other text is at the commit that records them. Revision A1 has no signed-off
-figures yet (see Status).
+Revision A0. The partition's figures come from `tile-route-9`, one `make
+signoff` at 4d53559 ([runs/closure_9.rst](runs/closure_9.rst)). The quad's
+come from `quad-route-10`: the quad's stages from the clock tree on, with
+the clock tree script of 67df585, on the placement of `quad-route-9` and
+the views of `tile-route-9`, signed off by a whole `signoff run`
+([runs/closure_10.rst](runs/closure_10.rst)). Neither is a run from an
+empty build folder. Since then the spare cells of both levels have two tie
+nets, the partition keeps 240 ps for A1 and the quad's tree is balanced
+against the partitions' mean register (`quad-route-11`, clock stage only),
+and one `make signoff` from an empty build folder on these is under way.
+The README's other text is at the commit that records them. Revision A1
+has no signed-off figures yet (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 0.943 ns at SS, setup and hold met | setup +2.1 ps at SS, hold +3.9 ps at FF (sign-off on the routed GDS) | `tile-route-9` |
-| core clock, quad | 0.943 ns at SS, setup and hold met | setup +4.7 ps at SS, hold +5.8 ps at FF (sign-off on the routed GDS); every memory input pin holds by 15.5 ps or more | `quad-route-9` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +5.2 ps at SS, hold +9.4 ps at FF (sign-off on the routed GDS); every memory input pin holds by 11.7 ps or more | `quad-route-10` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | `python3 model/wml_model.py` |
 | partition utilization | 53% | 53% at floorplan, 55.1% placed | `tile-route-7` |
 | outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | `tile-route-9`, `quad-route-9` |
 | channels between partitions | at most 12 um | 10.15 um | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 1.9%, quad 1.0% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-9`, `quad-route-9` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 3.99%, 23.1 um, 22 flops on ungated leaves (19 on `clk`, 3 on `pclk`), each on the signed-off database (`make check-spares-tile`, `make check-spares-quad`) | `tile-route-9`, `quad-route-9` |
-| port skew | within 47.2 ps of the mean arrival | partition 31.7 ps; quad 52.1 ps at SS, a miss, on the AXI4 read-data beat registers (97 of 306 port registers over) | sign-off |
-| flat timing across the levels | setup and hold met | met in both modes at SS and FF: func setup +5.1 ps, hold +29.8 ps at SS, +5.8 ps at FF; shift setup +34.3 ps, hold +5.8 ps at FF (`make flat-timing`) | `quad-route-9` |
+| SLVT share | at most 35% of cells | partition 1.9%, quad 0.4% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-9`, `quad-route-10` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 4.07%, 23.1 um, 22 flops on ungated leaves (19 on `clk`, 3 on `pclk`), each on the signed-off database (`make check-spares-tile`, `make check-spares-quad`) | `tile-route-9`, `quad-route-10` |
+| port skew | within 47.2 ps of the mean arrival | partition 31.7 ps; quad 26.6 ps at SS, 17.2 ps at TT, 13.0 ps at FF (52.1 ps at SS in `quad-route-9`) | sign-off |
+| flat timing across the levels | setup and hold met | func setup +5.2 ps, hold +7.4 ps at SS; hold -2.4 ps at FF, a miss, at the AXI4 read-data inputs; shift setup +23.2 ps, hold +4.6 ps at FF (`make flat-timing`) | `quad-route-10` |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | sign-off |
-| A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels, estimate +2.7 ps of setup after the patch | `tile-a1-2` |
-| A1 setup reserve in A0 | at least 150 ps (plan), 190 ps kept by the flow | 197.3 ps on input 2's paths | `tile-route-9` (`make check-a1-reserve-tile`) |
-| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78%, 1.157% added (`make check-ir-share`) | sign-off |
-| power | | partition 38.4 mW, quad 232.6 mW with four partitions (estimates: typical-only SRAM views) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF FAIL, 26 checks pass: electrical fails only on six slew rows of `signoff/pending` that this run made stale (since removed) and is open on its `port_buffers` tool row, clocks is open on port skew (a miss) and parasitics on its tool row | `tile-route-9`, `quad-route-9` |
+| A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels; routed and extracted -33.0 ps of setup with the nearest spares (`tile-a1-2`), -96.2 ps with spares chosen clear of facing tie vias (`tile-a1-3`) | `tile-a1-2`, `tile-a1-3` |
+| A1 setup reserve in A0 | 240 ps kept by the flow since e1a08a0 (190 ps before; the patch cost 230 ps routed) | 197.3 ps on input 2's paths under the 190 ps bound | `tile-route-9` (`make check-a1-reserve-tile`) |
+| static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78% (`quad-route-10`), 1.157% added in `quad-route-9` (`make check-ir-share`) | sign-off |
+| power | | partition 38.4 mW, quad 232.6 mW with four partitions (`quad-route-9`; estimates: typical-only SRAM views) | sign-off |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF FAIL, 25 checks pass: clocks fails only on the three port skew rows of `signoff/pending` that this run made stale (since removed), levels and record because the run's build folder held no sign-off report of the partition, so its GDS counted as not judged and the partitions' power was left out (78.9 mW); parasitics and electrical are open on their `tool:` rows | `tile-route-9`, `quad-route-10` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -63,46 +68,51 @@ the full RTL of both levels (frozen at ff0ebf0), the testbench, constraints
 by mode, and the flow from synthesis to GDS at both levels, each with an ECO
 stage on the routed database that swaps thresholds, adds delay cells in up
 to three passes, reroutes only the changed nets and swaps for setup once
-more at the end. The partition is signed off (`tile-route-9`, SIGNOFF PASS)
-with the A1 reserve kept at 197.3 ps. At the quad, setup, hold, slew and
-flat timing across the levels now pass, the spares are 3.99% of its cell
-area, and every own script passes on the signed-off databases and fails on
-its damaged copy (scan shift of all 36 chains, the four-state reset check,
-spares, SLVT share, A1 reserve, feed-throughs, clock balance, IR share, flat
-timing).
+more at the end. The partition is signed off (`tile-route-9`, SIGNOFF PASS).
+The quad's port skew is closed by a clock tree of its own for the AXI4
+port registers, and the quad now passes setup, hold, slew and port skew in
+sign-off (`quad-route-10`). Every own script passes on the signed-off
+databases and fails on its damaged copy (scan shift of all 36 chains, the
+four-state reset check, spares, SLVT share, A1 reserve, feed-throughs,
+clock balance, IR share), except flat timing.
 
-The quad is not signed off. What stands in `signoff/pending`:
+What is open:
 
-- port skew at the quad (`quad-route-9`): the AXI4 read-data beat
-  registers are the worst port registers, about 50 ps after the mean
-  arrival of the quad's port registers at every corner (52.1 ps at SS
-  against 47.15 ps). The fix belongs in the top's clock tree, whose leaves
-  for the beat registers are to reach them at the mean.
+- flat timing at the quad's AXI4 read-data inputs, func mode at FF: -2.4 ps
+  of hold (`quad-route-10`). The flow balanced the top's registers against
+  the partitions' latest register, which left them 15 ps (FF) and 44 ps
+  (SS) after the mean of all the quad's registers, and the flat analysis
+  counts the AXI4 inputs' hold budget from that mean. The tree is now
+  balanced against the midpoint of the partitions' earliest and latest
+  insertion (`quad-route-11`: top and partitions within 6.3 ps at SS and
+  9.5 ps at FF at the clock stage); the routed result is not yet seen.
 - two `tool:` rows, tried again on `quad-route-9`: the quad's link and PE
   ports stand on the partitions' own pins at the block's edge, so those
   5,464 nets carry no top-level wire and their port buffer is the
   partition's own; signoff 1.6d reads such a net as unrouted and such a
   port as unbuffered. `make check-feedthroughs-quad` stands in (it fails on
-  its damaged copy). No other port is unbuffered, so `scan_out[32]` to
-  `scan_out[35]` are buffered.
+  its damaged copy).
+- a run from an empty build folder. It is under way on the two tie nets,
+  the 240 ps reserve and the balanced tree, and takes longer than a
+  session on this machine.
 
-Revision A1 is in progress and not signed off: the A1 bench passes all
+Revision A1 is in progress and not signed off. The A1 bench passes all
 twelve runs on the A1 RTL and its new tests fail on the A0 RTL, the model
 has the A1 rule and the error flag, and `make handoff` and the A1 checks
-(GDS XOR below V1, spare tables and map) are written. `make a1-tile` on
-`tile-route-9` mapped the patch onto 25 spare gates with access stubs and
-routed it in five rounds with no VIA12 of the router's own (`tile-a1-2`).
-Routed and extracted, the patched nets read -33.0 ps of setup at SS and
-+17.6 ps of hold at FF, so A1 misses setup: the patch costs about 230 ps
-against the 197.3 ps that A0 keeps, where the estimate before routing was
-+2.7 ps. The XOR of A0's and A1's partition GDS below V1 is empty (`make
-xor-a1-tile`), and sign-off's frozen check passes on A1, but its routing
-check fails on 24 faults, 12 of them end-of-line faults on M2 between A0
-pin vias of two inputs that shared a tie net in A0 and now carry different
-nets. The patch's choice of spares must avoid such pairs. The partition pin order is in
-[doc/wml_tile_pins.csv](doc/wml_tile_pins.csv), written by `make
-pin-order-tile` from `tile-route-9`. The quad's A1, the A1 sign-offs, the
-spare tables and map, the hand-off views and release 1.0 have not run.
+(GDS XOR below V1, spare tables and map) are written. On `tile-route-9`
+the patch takes 25 spare gates and routes with no VIA12 of the router's
+own, but misses setup: -33.0 ps with the nearest spares (`tile-a1-2`),
+where sign-off's routing check also fails on 12 end-of-line faults between
+A0 vias of two inputs that shared a tie net, and -96.2 ps with spares
+chosen clear of such pairs (`tile-a1-3`). Both causes lie in A0, which has
+changed: the spare inputs take two tie nets in turn along each row, so A0's
+router keeps their vias apart, and the partition keeps 240 ps of setup for
+the patch, which cost 230 ps routed. The XOR of A0's and A1's partition GDS
+below V1 is empty on `tile-a1-2`, and sign-off's frozen check passes on it.
+The partition pin order is in [doc/wml_tile_pins.csv](doc/wml_tile_pins.csv),
+written by `make pin-order-tile` from `tile-route-9`. The quad's A1, the
+A1 sign-offs, the spare tables and map, the hand-off views and release 1.0
+have not run.
 
 ## Tools
 
