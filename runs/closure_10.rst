@@ -137,8 +137,15 @@ same placement and views)::
 The spine's chain took three stages (five in ``quad-route-10``), and the
 top's mean came 50 ps earlier at SS. Setup after the stage's repair read
 -2.9 ps (+35.8 ps in ``quad-route-10``) and hold +6.2 ps, since paths from
-the partitions into the top now meet an earlier capture. The routed stages, sign-off and flat
-timing of this run had not finished when this record was written.
+the partitions into the top now meet an earlier capture. Global routing
+read +15.9 ps and -5.3 ps of hold after its repair (+11.4 ps and +9.8 ps
+in ``quad-route-10``), detailed routing -0.9 ps and -3.4 ps with no DRC
+fault, and the ECO stage +5.2 ps and +5.5 ps::
+
+   eco: after pass 1, setup 5.2 ps, hold 5.5 ps, 0 slew violations
+
+Its final stage, sign-off and flat timing had not run when this record
+was written.
 
 A1 on the partition: tile-a1-3
 ------------------------------

@@ -30,7 +30,7 @@ the views of `tile-route-9`, signed off by a whole `signoff run`
 ([runs/closure_10.rst](runs/closure_10.rst)). Neither is a run from an
 empty build folder. Since then the spare cells of both levels have two tie
 nets, the partition keeps 240 ps for A1 and the quad's tree is balanced
-against the partitions' mean register (`quad-route-11`, clock stage only),
+against the partitions' mean register (`quad-route-11`, through the ECO stage),
 and one `make signoff` from an empty build folder on these is under way.
 The README's other text is at the commit that records them. Revision A1
 has no signed-off figures yet (see Status).
@@ -85,7 +85,8 @@ What is open:
   counts the AXI4 inputs' hold budget from that mean. The tree is now
   balanced against the midpoint of the partitions' earliest and latest
   insertion (`quad-route-11`: top and partitions within 6.3 ps at SS and
-  9.5 ps at FF at the clock stage); the routed result is not yet seen.
+  9.5 ps at FF at the clock stage, and +5.2 ps of setup and +5.5 ps of
+  hold after the ECO stage); its flat timing is not yet seen.
 - two `tool:` rows, tried again on `quad-route-9`: the quad's link and PE
   ports stand on the partitions' own pins at the block's edge, so those
   5,464 nets carry no top-level wire and their port buffer is the
