@@ -144,8 +144,23 @@ fault, and the ECO stage +5.2 ps and +5.5 ps::
 
    eco: after pass 1, setup 5.2 ps, hold 5.5 ps, 0 slew violations
 
-Its final stage, sign-off and flat timing had not run when this record
-was written.
+After its final stage (+5.2 ps, +5.5 ps) ``make flat-timing`` passes in
+both modes at both corners, and the clock balance check passes, each
+failing on its damaged copy::
+
+   PASS  hold                   func slow: WNS 29.8 ps, TNS 0.0 ps
+   PASS  hold                   func fast: WNS 5.5 ps, TNS 0.0 ps
+   PASS  hold                   shift fast: WNS 5.5 ps, TNS 0.0 ps
+   PASS  partition_balance      every partition's registers (insertion midpoint) within 2.1 ps of the top's mean at slow
+
+   mean clk arrival at the registers, func fast:
+     all                                       19132 registers  259.7 ps
+     top                                        1442 registers  249.7 ps
+
+The top now sits 10 ps before the mean of all registers at FF and 2 ps at
+SS (15 ps and 44 ps after it in ``quad-route-10``), so the flat-timing row
+is removed from ``signoff/pending``. This run's sign-off (port skew
+among it) did not run in this session.
 
 A1 on the partition: tile-a1-3
 ------------------------------

@@ -30,7 +30,7 @@ the views of `tile-route-9`, signed off by a whole `signoff run`
 ([runs/closure_10.rst](runs/closure_10.rst)). Neither is a run from an
 empty build folder. Since then the spare cells of both levels have two tie
 nets, the partition keeps 240 ps for A1 and the quad's tree is balanced
-against the partitions' mean register (`quad-route-11`, through the ECO stage),
+against the partitions' mean register (`quad-route-11`, to GDS and flat timing),
 and one `make signoff` from an empty build folder on these is under way.
 The README's other text is at the commit that records them. Revision A1
 has no signed-off figures yet (see Status).
@@ -47,7 +47,7 @@ has no signed-off figures yet (see Status).
 | SLVT share | at most 35% of cells | partition 1.9%, quad 0.4% of logic cells (`make check-targets-tile`, `make check-targets-quad`) | `tile-route-9`, `quad-route-10` |
 | spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.02%, 21.7 um, 90 flops on ungated leaves; quad 4.07%, 23.1 um, 22 flops on ungated leaves (19 on `clk`, 3 on `pclk`), each on the signed-off database (`make check-spares-tile`, `make check-spares-quad`) | `tile-route-9`, `quad-route-10` |
 | port skew | within 47.2 ps of the mean arrival | partition 31.7 ps; quad 26.6 ps at SS, 17.2 ps at TT, 13.0 ps at FF (52.1 ps at SS in `quad-route-9`) | sign-off |
-| flat timing across the levels | setup and hold met | func setup +5.2 ps, hold +7.4 ps at SS; hold -2.4 ps at FF, a miss, at the AXI4 read-data inputs; shift setup +23.2 ps, hold +4.6 ps at FF (`make flat-timing`) | `quad-route-10` |
+| flat timing across the levels | setup and hold met | met in both modes at SS and FF: func setup +5.2 ps, hold +29.8 ps at SS, +5.5 ps at FF; shift setup +38.3 ps, hold +5.5 ps at FF (`make flat-timing`); `quad-route-10` missed func hold at FF by 2.4 ps | `quad-route-11` |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | sign-off |
 | A1 unicast-first patch | at most 30 spare gates | 25 gates, 3 to 4 levels; routed and extracted -33.0 ps of setup with the nearest spares (`tile-a1-2`), -96.2 ps with spares chosen clear of facing tie vias (`tile-a1-3`) | `tile-a1-2`, `tile-a1-3` |
@@ -74,19 +74,18 @@ port registers, and the quad now passes setup, hold, slew and port skew in
 sign-off (`quad-route-10`). Every own script passes on the signed-off
 databases and fails on its damaged copy (scan shift of all 36 chains, the
 four-state reset check, spares, SLVT share, A1 reserve, feed-throughs,
-clock balance, IR share), except flat timing.
+clock balance, IR share), and flat timing passes on `quad-route-11`.
 
 What is open:
 
-- flat timing at the quad's AXI4 read-data inputs, func mode at FF: -2.4 ps
-  of hold (`quad-route-10`). The flow balanced the top's registers against
-  the partitions' latest register, which left them 15 ps (FF) and 44 ps
-  (SS) after the mean of all the quad's registers, and the flat analysis
-  counts the AXI4 inputs' hold budget from that mean. The tree is now
-  balanced against the midpoint of the partitions' earliest and latest
-  insertion (`quad-route-11`: top and partitions within 6.3 ps at SS and
-  9.5 ps at FF at the clock stage, and +5.2 ps of setup and +5.5 ps of
-  hold after the ECO stage); its flat timing is not yet seen.
+- sign-off of the quad with its tree balanced against the midpoint of the
+  partitions' insertion (`quad-route-11`). In `quad-route-10`, balanced
+  against the partitions' latest register, flat timing missed hold at the
+  AXI4 read-data inputs by 2.4 ps at FF, since the top's registers sat
+  15 ps (FF) and 44 ps (SS) after the mean of all the quad's registers.
+  `quad-route-11` (+5.2 ps setup, +5.5 ps hold after its final stage)
+  passes `make flat-timing` in both modes at SS and FF and the clock
+  balance check, but has not been through `signoff run`.
 - two `tool:` rows, tried again on `quad-route-9`: the quad's link and PE
   ports stand on the partitions' own pins at the block's edge, so those
   5,464 nets carry no top-level wire and their port buffer is the
