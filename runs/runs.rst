@@ -43,7 +43,7 @@ quad-route-10a   (31)      wml_quad  clock           n/a         n/a      n/a   
 quad-route-10b   (31)      wml_quad  global route    -50.6       n/a      -92.8  n/a       n/a  stopped: GRT-0116
 quad-route-10    67df585   wml_quad  GDS, sign-off   +5.2 (32)   0        +9.4   0         0    1,546 um2 cells, 266.8 x 307.8 um
 tile-a1-3        4db80de   wml_tile  A1 extracted    -96.2 (33)  n/a      +22.9  n/a       12   25 spare gates on tile-route-9
-quad-route-11    (34)      wml_quad  GDS             +5.2 (34)   0        +5.5   0         0    1,614 um2 cells, 266.8 x 307.8 um
+quad-route-11    (34)      wml_quad  GDS, sign-off   +5.2 (34)   0        +5.5   0         0    1,614 um2 cells, 266.8 x 307.8 um
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -219,8 +219,8 @@ the routed nets and 3 corner-spacing faults between kept pin vias.
 balanced against the midpoint of the partitions' insertion (bc41bc4).
 The clock stage read -2.9 ps of setup, global routing +15.9 ps and -5.3 ps
 of hold, and the figures are the final stage's. ``make flat-timing``
-passes in both modes at SS and FF (func hold +5.5 ps at FF). Its sign-off
-did not run.
+passes in both modes at SS and FF (func hold +5.5 ps at FF). Sign-off's
+figures: SIGNOFF OPEN, 28 checks, open only on the two ``tool:`` rows.
 
 Records: `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,

@@ -30,7 +30,7 @@ the views of `tile-route-9`, signed off by a whole `signoff run`
 ([runs/closure_10.rst](runs/closure_10.rst)). Neither is a run from an
 empty build folder. Since then the spare cells of both levels have two tie
 nets, the partition keeps 240 ps for A1 and the quad's tree is balanced
-against the partitions' mean register (`quad-route-11`, to GDS and flat timing),
+against the partitions' mean register (`quad-route-11`, signed off OPEN),
 and one `make signoff` from an empty build folder on these is under way.
 The README's other text is at the commit that records them. Revision A1
 has no signed-off figures yet (see Status).
@@ -54,7 +54,7 @@ has no signed-off figures yet (see Status).
 | A1 setup reserve in A0 | 240 ps kept by the flow since e1a08a0 (190 ps before; the patch cost 230 ps routed) | 197.3 ps on input 2's paths under the 190 ps bound | `tile-route-9` (`make check-a1-reserve-tile`) |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78% (`quad-route-10`), 1.157% added in `quad-route-9` (`make check-ir-share`) | sign-off |
 | power | | partition 38.4 mW, quad 232.6 mW with four partitions (`quad-route-9`; estimates: typical-only SRAM views) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF FAIL, 25 checks pass: clocks fails only on the three port skew rows of `signoff/pending` that this run made stale (since removed), levels and record because the run's build folder held no sign-off report of the partition, so its GDS counted as not judged and the partitions' power was left out (78.9 mW); parasitics and electrical are open on their `tool:` rows | `tile-route-9`, `quad-route-10` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF OPEN, 28 checks pass, open only on its two `tool:` rows (`quad-route-11`: setup +5.2 ps, hold +5.5 ps, port skew 20.1 ps at worst, power 232.5 mW). Before it, `quad-route-10`: SIGNOFF FAIL, 25 checks pass: clocks fails only on the three port skew rows of `signoff/pending` that this run made stale (since removed), levels and record because the run's build folder held no sign-off report of the partition, so its GDS counted as not judged and the partitions' power was left out (78.9 mW); parasitics and electrical are open on their `tool:` rows | `tile-route-9`, `quad-route-10` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
@@ -78,14 +78,13 @@ clock balance, IR share), and flat timing passes on `quad-route-11`.
 
 What is open:
 
-- sign-off of the quad with its tree balanced against the midpoint of the
-  partitions' insertion (`quad-route-11`). In `quad-route-10`, balanced
-  against the partitions' latest register, flat timing missed hold at the
-  AXI4 read-data inputs by 2.4 ps at FF, since the top's registers sat
-  15 ps (FF) and 44 ps (SS) after the mean of all the quad's registers.
-  `quad-route-11` (+5.2 ps setup, +5.5 ps hold after its final stage)
-  passes `make flat-timing` in both modes at SS and FF and the clock
-  balance check, but has not been through `signoff run`.
+- a run of the quad on the present partition. `quad-route-11`, with the
+  tree balanced against the midpoint of the partitions' insertion, reads
+  SIGNOFF OPEN (28 checks pass, open only on the two `tool:` rows below:
+  setup +5.2 ps at SS, hold +5.5 ps at FF, port skew 16.4 to 20.1 ps) and
+  passes `make flat-timing` in both modes at SS and FF. It sits on the
+  placement of `quad-route-9` and the views of `tile-route-9`, before the
+  two tie nets.
 - two `tool:` rows, tried again on `quad-route-9`: the quad's link and PE
   ports stand on the partitions' own pins at the block's edge, so those
   5,464 nets carry no top-level wire and their port buffer is the
