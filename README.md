@@ -54,7 +54,7 @@ has no signed-off figures yet (see Status).
 | A1 setup reserve in A0 | 240 ps kept by the flow since e1a08a0 (190 ps before; the patch cost 230 ps routed) | 197.3 ps on input 2's paths under the 190 ps bound | `tile-route-9` (`make check-a1-reserve-tile`) |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.37%, quad 0.78% (`quad-route-10`), 1.157% added in `quad-route-9` (`make check-ir-share`) | sign-off |
 | power | | partition 38.4 mW, quad 232.6 mW with four partitions (`quad-route-9`; estimates: typical-only SRAM views) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF OPEN, 28 checks pass, open only on its two `tool:` rows (`quad-route-11`: setup +5.2 ps, hold +5.5 ps, port skew 20.1 ps at worst, power 232.5 mW). Before it, `quad-route-10`: SIGNOFF FAIL, 25 checks pass: clocks fails only on the three port skew rows of `signoff/pending` that this run made stale (since removed), levels and record because the run's build folder held no sign-off report of the partition, so its GDS counted as not judged and the partitions' power was left out (78.9 mW); parasitics and electrical are open on their `tool:` rows | `tile-route-9`, `quad-route-10` |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks (`tile-route-9`); quad SIGNOFF OPEN, 28 checks pass, open only on its two `tool:` rows (`quad-route-11`: setup +5.2 ps, hold +5.5 ps, port skew 20.1 ps at worst, power 232.5 mW). Before it, `quad-route-10`: SIGNOFF FAIL, 25 checks pass: clocks fails only on the three port skew rows of `signoff/pending` that this run made stale (since removed), levels and record because the run's build folder held no sign-off report of the partition, so its GDS counted as not judged and the partitions' power was left out (78.9 mW); parasitics and electrical are open on their `tool:` rows | `tile-route-9`, `quad-route-11`, `quad-route-10` |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
 rests on typical-only views with a 10% derate, so every figure that crosses
