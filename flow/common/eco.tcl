@@ -39,6 +39,7 @@ proc eco_hold_pins {hold_margin setup_margin skip} {
     if {[get_property $pin slack_max] > [dict get $::eco_delay_cost HB1xp67] + $setup_margin} {
       lappend pins $name
       set ::eco_extracted_slack($name) [get_property $pin slack_min]
+      set ::eco_extracted_setup($name) [get_property $pin slack_max]
     } else {
       puts "eco: no delay cell for $name, short of setup slack"
     }
@@ -122,6 +123,10 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   # extracted at the end. The estimate reads these short nets several
   # picoseconds away from the extraction, so each cell is chosen by the
   # extracted slack plus what the cells so far have added on the estimate.
+  # Setup is judged the same way. On the estimate alone, the scan inputs'
+  # first flops read 13 ps less setup slack than extracted, and the second
+  # pass of run tile-route-10 put no cell on three of them at -4.5 ps of
+  # hold with 47 ps of extracted setup slack.
   global_route -start_incremental
   estimate_parasitics -placement
   set dbu [$block getDbUnitsPerMicron]
@@ -129,6 +134,7 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
   unset_dont_use $masters
   foreach name $pins {
     set start($name) [get_property [get_pins $name] slack_min]
+    set start_setup($name) [get_property [get_pins $name] slack_max]
   }
   set count_before $::eco_count
   for {set round 0} {$round < 5} {incr round} {
@@ -138,7 +144,8 @@ proc eco_hold_pass {pins hold_margin setup_margin drc_report} {
       set gained [expr {[get_property $pin slack_min] - $start($name)}]
       set missing [expr {$hold_margin - $::eco_extracted_slack($name) - $gained}]
       set cell [eco_delay_cell_for $missing]
-      if {$missing <= 0 || [get_property $pin slack_max] < [dict get $::eco_delay_cost $cell] + $setup_margin} {
+      set setup [expr {$::eco_extracted_setup($name) + [get_property $pin slack_max] - $start_setup($name)}]
+      if {$missing <= 0 || $setup < [dict get $::eco_delay_cost $cell] + $setup_margin} {
         continue
       }
       set db_pin [sta::sta_to_db_pin $pin]
