@@ -14,7 +14,8 @@ A1_QUAD_GDS ?= build/eco/a1/wml_quad/final.gds
 A1_CHECKS := build/eco/a1/checks
 PYTHON_EXE ?= python3
 
-.PHONY: a1-views xor-a1-tile xor-a1-quad a1-spare-tables a1-spare-map pin-order-tile
+.PHONY: a1-views xor-a1-tile xor-a1-quad a1-spare-tables a1-spare-map a1-spare-map-tile a1-spare-map-quad \
+  pin-order-tile
 
 a1-views: xor-a1-tile xor-a1-quad a1-spare-tables a1-spare-map pin-order-tile
 
@@ -57,13 +58,22 @@ a1-spare-tables: $(A0_TILE_DB) $(A1_TILE_DB) $(A0_QUAD_DB) $(A1_QUAD_DB)
 	$(call a1_spares,wml_tile,$(A0_TILE_DB),$(A1_TILE_DB),TABLE=runs/a1_spares_wml_tile.rst)
 	$(call a1_spares,wml_quad,$(A0_QUAD_DB),$(A1_QUAD_DB),TABLE=runs/a1_spares_wml_quad.rst)
 
-a1-spare-map: $(A0_TILE_DB) $(A1_TILE_DB) $(A0_QUAD_DB) $(A1_QUAD_DB)
-	$(call a1_spares,wml_tile,$(A0_TILE_DB),$(A1_TILE_DB),MAP=doc/wml_tile_spares.csv)
-	$(call a1_spares,wml_quad,$(A0_QUAD_DB),$(A1_QUAD_DB),MAP=doc/wml_quad_spares.csv)
+# The map and the pin order are hand-off views. They are built into the
+# hand-off folder, and the copies in doc/ are held to them by the
+# [[rebuilt]] entries of the sign-off configurations.
+a1-spare-map: a1-spare-map-tile a1-spare-map-quad
+
+a1-spare-map-tile: $(A0_TILE_DB) $(A1_TILE_DB)
+	mkdir -p $(HANDOFF)/a1
+	$(call a1_spares,wml_tile,$(A0_TILE_DB),$(A1_TILE_DB),MAP=$(HANDOFF)/a1/wml_tile_spares.csv)
+
+a1-spare-map-quad: $(A0_QUAD_DB) $(A1_QUAD_DB)
+	mkdir -p $(HANDOFF)/a1
+	$(call a1_spares,wml_quad,$(A0_QUAD_DB),$(A1_QUAD_DB),MAP=$(HANDOFF)/a1/wml_quad_spares.csv)
 
 # PARTITION PIN ORDER
 pin-order-tile: $(A0_TILE_DB)
-	mkdir -p $(A1_CHECKS)
-	env DB=$(A0_TILE_DB) OUT=doc/wml_tile_pins.csv openroad -no_init -no_splash -exit -threads $(THREADS) scripts/pin_order.tcl \
-	  > $(A1_CHECKS)/pin_order.log 2>&1 || { cat $(A1_CHECKS)/pin_order.log; exit 1; }
-	grep '^pin order' $(A1_CHECKS)/pin_order.log
+	mkdir -p $(HANDOFF)/a0/logs
+	env DB=$(A0_TILE_DB) OUT=$(HANDOFF)/a0/wml_tile_pins.csv openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/pin_order.tcl > $(HANDOFF)/a0/logs/pin_order.log 2>&1 || { cat $(HANDOFF)/a0/logs/pin_order.log; exit 1; }
+	grep '^pin order' $(HANDOFF)/a0/logs/pin_order.log

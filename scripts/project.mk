@@ -81,11 +81,27 @@ signoff:
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff-tile: final-tile
+signoff-tile: final-tile pin-order-tile
 	signoff run signoff/wml_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-quad: final-quad
 	signoff run signoff/wml_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# REVISION A1
+# The same order on the metal-only ECO of both levels, from A0's routed
+# databases, then the A1 checks against A0: the XOR below V1 and the spare
+# tables. The quad's A1 reads the A1 partition's views.
+.PHONY: signoff-a1
+signoff-a1:
+	$(MAKE) a1-tile a1-spare-map-tile
+	status=0; \
+	  signoff run signoff/wml_tile_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) & tile_job=$$!; \
+	  $(MAKE) a1-quad a1-spare-map-quad || status=1; \
+	  wait $$tile_job || status=1; \
+	  signoff run signoff/wml_quad_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  for target in xor-a1-tile xor-a1-quad a1-spare-tables; do \
+	    $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; done; \
+	  exit $$status
 
 SIGNOFF_SCRIPTS := "scan-shift-tile TILE_SCAN_DB=$(TILE)/final.odb" \
   "scan-shift-quad TILE_SCAN_DB=$(TILE)/final.odb QUAD_SCAN_DB=$(QUAD)/final.odb" \

@@ -149,3 +149,8 @@ reason = "registers are aligned 32-bit words of at most 28 bits"
 what = "unread_input"
 names = ["axi_rresp", "axi_rlast"]
 reason = "revision A1 reads only bit 1 of the response, for the error flag, and the fetch engine counts each burst's beats itself"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "doc/wml_quad_spares.csv"
+built = "build/handoff/a1/wml_quad_spares.csv"

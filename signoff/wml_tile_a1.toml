@@ -113,3 +113,8 @@ reason = "scan flops and chains are added in the layout, and scan_en low keeps t
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset from the top's synchronizer and holds no test-mode logic of its own; the port stays so that the constraints by mode, which both levels share, hold test_mode by case analysis"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "doc/wml_tile_spares.csv"
+built = "build/handoff/a1/wml_tile_spares.csv"
