@@ -172,12 +172,28 @@ connect_inputs error_clear [list D $clear_sync_next]
 
 set clear [patch_gate clear INVx1 [list A [qn $clear_sync]] a1_error_clear [toward $fetch_error]]
 
-# The response bit comes through two spare inverters, the first by its
-# pin, so that the input port drives one buffer as every other port does
-set rresp_error_n [patch_gate response_error_n INVx1 [list A $rresp_error] a1_response_error_n \
-  [net_points $rresp_error]]
-set rresp_error_late [patch_gate response_error INVx1 [list A $rresp_error_n] a1_response_error \
-  [toward $fetch_error]]
+# The response bit comes through spare inverters in pairs, the first by its
+# pin, so that the input port drives one buffer as every other port does.
+# The flag's flop stands by the R channel's logic, far from the pin, and two
+# x1 inverters over that distance read -30.5 ps at SS on run quad-route-11,
+# so one pair is spaced evenly along the line for every 80 um of it. The
+# last one stands a step short of the flop, where the gates of the flag
+# take the bit.
+set response_pin [lindex [net_points $rresp_error] 0]
+set response_end [centre $fetch_error]
+set response_stages [expr {2 * max(1, int(ceil([manhattan $response_pin $response_end] / 80.0)))}]
+lassign $response_pin pin_x pin_y
+lassign $response_end end_x end_y
+set rresp_error_late $rresp_error
+for {set stage 0} {$stage < $response_stages} {incr stage} {
+  set along [expr {double($stage) / $response_stages}]
+  set x [expr {round($pin_x + $along * ($end_x - $pin_x))}]
+  set y [expr {round($pin_y + $along * ($end_y - $pin_y))}]
+  set rresp_error_late [patch_gate response_stage_$stage INVx1 [list A $rresp_error_late] \
+    a1_response_stage_$stage [list [list $x $y]]]
+}
+puts [format "a1 quad: the response bit crosses %.1f um through %d inverters" \
+  [manhattan $response_pin $response_end] $response_stages]
 set no_error_beat [patch_gate no_error_beat NAND2x1 [list A $rvalid B $rresp_error_late] a1_no_error_beat \
   [toward $fetch_error]]
 set error_held [patch_gate error_held OAI22x1 \
