@@ -127,10 +127,29 @@ foreach name $changed {
 }
 
 # Boxes where the check of an earlier round found a spacing fault to a
-# held wire, kept clear of the routed nets on their layer
+# held wire, kept clear of the routed nets on their layer. A box that comes
+# within 40 nm of a kept pin via is left out, since a net released after
+# the box was made must reach its pin there: on run tile-a1-4 such a box
+# lay over a released scan net's via, and the router shorted the net to it.
 set keepouts 0
+set via_room 40
 foreach line [read_lines [file join $::env(OUT) keepout.txt]] {
   lassign $line layer x1 y1 x2 y2
+  set over_via 0
+  if {$layer eq "M2"} {
+    lassign $via_m2 vx1 vy1 vx2 vy2
+    foreach via $a0_vias {
+      lassign $via x y
+      if {$x + $vx1 - $via_room <= $x2 && $x + $vx2 + $via_room >= $x1
+          && $y + $vy1 - $via_room <= $y2 && $y + $vy2 + $via_room >= $y1} {
+        set over_via 1
+        break
+      }
+    }
+  }
+  if {$over_via} {
+    continue
+  }
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
   incr keepouts
 }
