@@ -100,7 +100,10 @@ A1_TILE_VIEWS := $(addprefix $(A1_TILE)/views/,wml_tile.lef wml_tile_slow.lib wm
 
 # Every ECO session takes four threads, so that its routing repeats
 ECO_A1_THREADS := 4
-$(ECO_A1)/%: THREADS = $(ECO_A1_THREADS)
+# The setting is private, so that A0's stages, which an A1 target has as
+# prerequisites, keep their own thread count and content stamps and are
+# not rebuilt.
+$(ECO_A1)/%: private THREADS = $(ECO_A1_THREADS)
 
 .PHONY: a1-tile a1-quad a1-designs a1-synth
 a1-tile: $(A1_TILE)/final.gds $(A1_TILE_VIEWS) $(A1_TILE)/1_synth.v $(ECO_A1)/wml_tile.json

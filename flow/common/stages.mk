@@ -23,7 +23,7 @@ endef
 # $(call openroad,SCRIPT,LOG,ENVIRONMENT)
 define openroad
 mkdir -p $(dir $(2))
-env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp $(3) /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(2).time \
+env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp THREADS=$(THREADS) $(3) /usr/bin/time -f 'elapsed %e s, peak %M kB' -o $(2).time \
   openroad -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
   || { tail -n 20 $(2); exit 1; }
 cat $(2).time >> $(2)
