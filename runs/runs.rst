@@ -44,6 +44,10 @@ quad-route-10b   (31)      wml_quad  global route    -50.6       n/a      -92.8 
 quad-route-10    67df585   wml_quad  GDS, sign-off   +5.2 (32)   0        +9.4   0         0    1,546 um2 cells, 266.8 x 307.8 um
 tile-a1-3        4db80de   wml_tile  A1 extracted    -96.2 (33)  n/a      +22.9  n/a       12   25 spare gates on tile-route-9
 quad-route-11    (34)      wml_quad  GDS, sign-off   +5.2 (34)   0        +5.5   0         0    1,614 um2 cells, 266.8 x 307.8 um
+tile-route-10    c7532b2   wml_tile  GDS, sign-off   +5.6 (35)   0        +3.3   0         0    4,036 um2 cells, 128.3 x 128.0 um
+quad-route-12    c7532b2   wml_quad  GDS             +8.8 (35)   0        +5.3   0         0    sign-off lost with the machine
+tile-route-11    d23bcdb   wml_tile  GDS, sign-off   +5.6 (36)   0        +3.3   0         0    4,036 um2 cells, 128.3 x 128.0 um
+quad-route-13    d23bcdb   wml_quad  GDS, sign-off   +10.5 (36)  0        +5.3   0         0    1,532 um2 cells, 266.8 x 307.8 um
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -222,7 +226,21 @@ of hold, and the figures are the final stage's. ``make flat-timing``
 passes in both modes at SS and FF (func hold +5.5 ps at FF). Sign-off's
 figures: SIGNOFF OPEN, 28 checks, open only on the two ``tool:`` rows.
 
-Records: `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+(35) ``make signoff`` from an empty build folder at c4c7225, taken again from
+the partition's ECO stage at c7532b2 (ECO hold passes judge setup on the
+extracted slack). The partition signed off PASS, 29 checks; the quad
+reached GDS (ECO stage +8.8 ps setup, +5.3 ps hold), and its sign-off was
+lost with the machine's build folder.
+
+(36) ``make signoff`` from an empty build folder on a clean checkout at
+d23bcdb. Partition SIGNOFF PASS, 29 checks, the same figures as
+``tile-route-10``. Quad SIGNOFF FAIL: clocks fails on clock slew at TT
+(73.5 ps against 60 ps on three descriptor queue register clock pins);
+parasitics and electrical are open on their two ``tool:`` rows, every other
+check passes. Every own script passes except the A1 reserve (204.3 ps
+against 240 ps).
+
+Records: `closure runs from an empty build folder <closure_11.rst>`_, `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.

@@ -2,32 +2,32 @@ name,figure,value
 wml_quad,bench_last_beat_to_bank_ready_cycles,12
 wml_quad,bench_multicast_wait_cycles,26
 wml_quad,bench_tile_flits_per_cycle,0.9945
-wml_quad,cell_area_um2,1575.94
+wml_quad,cell_area_um2,1532.42
 wml_quad,core_area_um2,82108.7
 wml_quad,die_area_um2,82108.7
 wml_quad,excepted_endpoints,2552
 wml_quad,exceptions,14
-wml_quad,hold_slack_ns,0.005766
+wml_quad,hold_slack_ns,0.00531
 wml_quad,max_delays_ns,0.943
 wml_quad,period_ns,0.943
-wml_quad,power_mw,232.556
-wml_quad,setup_slack_ns,0.004685
+wml_quad,power_mw,232.902
+wml_quad,setup_slack_ns,0.010491
 wml_quad,synth_cells,7161
-wml_quad,timed_endpoints,23828
-wml_quad,wire_length_um,271914
+wml_quad,timed_endpoints,23826
+wml_quad,wire_length_um,267839
 wml_tile,bench_last_beat_to_bank_ready_cycles,12
 wml_tile,bench_multicast_wait_cycles,26
 wml_tile,bench_tile_flits_per_cycle,0.9945
-wml_tile,cell_area_um2,3956.44
+wml_tile,cell_area_um2,4035.82
 wml_tile,core_area_um2,15871.4
 wml_tile,die_area_um2,16421.9
 wml_tile,excepted_endpoints,2400
 wml_tile,exceptions,6
-wml_tile,hold_slack_ns,0.00384
+wml_tile,hold_slack_ns,0.003296
 wml_tile,max_delays_ns,0.943
 wml_tile,period_ns,0.943
-wml_tile,power_mw,38.4849
-wml_tile,setup_slack_ns,0.002584
+wml_tile,power_mw,38.5227
+wml_tile,setup_slack_ns,0.005551
 wml_tile,synth_cells,16417
 wml_tile,timed_endpoints,22394
-wml_tile,wire_length_um,351633
+wml_tile,wire_length_um,355376

@@ -12,28 +12,27 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-10`, made by `make
+*The quad `wml_quad` routed (run `quad-route-13`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
 clock nets with the buffered chains from the hub to the AXI4 registers and
-the memories. The partition alone (run `tile-route-9`) is in
+the memories. The partition alone (run `tile-route-11`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
 ## Targets and results
 
-Revision A0. The partition's figures come from `tile-route-9`, one `make
-signoff` at 4d53559 ([runs/closure_9.rst](runs/closure_9.rst)). The quad's
-come from `quad-route-10`: the quad's stages from the clock tree on, with
-the clock tree script of 67df585, on the placement of `quad-route-9` and
-the views of `tile-route-9`, signed off by a whole `signoff run`
-([runs/closure_10.rst](runs/closure_10.rst)). Neither is a run from an
-empty build folder. Since then the spare cells of both levels have two tie
-nets, the partition keeps 240 ps for A1 and the quad's tree is balanced
-against the partitions' mean register (`quad-route-11`, signed off OPEN),
-and one `make signoff` from an empty build folder on these is under way.
-The README's other text is at the commit that records them. Revision A1
-has no signed-off figures yet (see Status).
+Latest whole run: `make signoff` from an empty build folder on a clean
+checkout at d23bcdb (runs `tile-route-11` and `quad-route-13`,
+[runs/closure_11.rst](runs/closure_11.rst)); its sign-off figures are in
+runs/signoff.csv. The partition is SIGNOFF PASS (29 checks, setup +5.6 ps
+at SS, hold +3.3 ps at FF). The quad is SIGNOFF FAIL on clock slew at TT
+(73.5 ps against 60 ps on three descriptor queue register clock pins) with
+every other check passing (setup +10.5 ps, hold +5.3 ps) and parasitics and
+electrical open on their two `tool:` rows. Every own script passes except
+the A1 reserve (204.3 ps against 240 ps). The table below still gives the
+earlier runs' figures where this run has not replaced them. Revision A1 has
+no signed-off figures yet (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
