@@ -128,12 +128,20 @@ foreach iterm [loads_of $hub_net] {
 set spine_net [add_clock_buffer clock_spine BUFx16f $center_x [expr {$center_y - 2 * $row_height}] \
   $hub_net $spine_loads]
 
+# The memories' and the AXI4 registers' chains grow long wires from the
+# centre while they are balanced. Hung on the hub, whose wires to the
+# branches share their Steiner trees, they moved the partitions' pins 29 ps
+# earlier at the slow corner after the partitions had been balanced, and the
+# spine's registers only 9 ps. They are fed from a buffer of their own on the
+# hub's input net, so that their growth moves every sink of the hub alike.
+set feed_net [add_clock_buffer clock_feed BUFx16f [expr {$center_x + [um 3.0]}] $center_y $driven {}]
+
 # AXI4 PORT REGISTERS
 # The registers of the AXI4 ports stand at the spine's west end, about 130 um
 # from the spine's root. On the spine's tree they hung on leaves fed by
 # level buffers 75 um away, which read 30 to 50 ps later routed than placed
 # (run quad-route-9) and broke the port skew. They get a tree of their own,
-# rooted among them and fed from the hub. The balance lengthens that feed
+# rooted among them and fed beside the hub. The balance lengthens that feed
 # last, by stages spread along the way, to the mean of the top's other
 # registers. Fed from the spine's root, the 120 um feed and the tree's own
 # levels left them 42 ps late at placement.
@@ -169,7 +177,7 @@ foreach iterm [dict values $axi_registers] {
 }
 set axi_x [expr {$axi_x / [dict size $axi_registers]}]
 set axi_y [expr {$axi_y / [dict size $axi_registers]}]
-set axi_net [add_clock_buffer clock_axi BUFx16f $axi_x [expr {$axi_y - $axi_y % $row_height}] $hub_net \
+set axi_net [add_clock_buffer clock_axi BUFx16f $axi_x [expr {$axi_y - $axi_y % $row_height}] $feed_net \
   [dict values $axi_registers]]
 set axi_keys [lmap iterm [dict values $axi_registers] {key_of $iterm}]
 puts "clock: [dict size $axi_registers] registers of the AXI4 ports on clock_axi"
@@ -386,20 +394,27 @@ proc remove_clock_buffer {head} {
 # the AXI4 registers' chain had one delay cell halfway along 120 um, which
 # read 454 ps of slew and 238 ps of delay on global routes against a
 # placement estimate some 120 ps shorter.
-proc lengthen {name head target keys} {
+proc gap_of {target keys measure} {
+  if {$measure ne ""} {
+    return [{*}$measure]
+  }
+  return [expr {$target - [mean_arrival $keys slow]}]
+}
+
+proc lengthen {name head target keys {measure ""}} {
   set source [[[[$head getNet] getFirstOutput] getInst] getLocation]
   set sink [[$head getInst] getLocation]
   set span [expr {(abs([lindex $source 0] - [lindex $sink 0]) + abs([lindex $source 1] - [lindex $sink 1]))
     / double($::dbu)}]
   estimate_parasitics -placement
   set repeaters [expr {max(0, min(int(ceil($span / 25.0)) - 1,
-    int(floor(($target - [mean_arrival $keys slow]) / 30.0))))}]
+    int(floor([gap_of $target $keys $measure] / 30.0))))}]
   set chain {}
   set gap ""
   while {1} {
     estimate_parasitics -placement
     set last_gap $gap
-    set gap [expr {$target - [mean_arrival $keys slow]}]
+    set gap [gap_of $target $keys $measure]
     if {[llength $chain] > $repeaters && abs($gap) > abs($last_gap)} {
       remove_clock_buffer $head
       set chain [lrange $chain 0 end-1]
@@ -466,7 +481,7 @@ foreach iterm $late_sinks {
   }
 }
 # Each group's driver stands in the row beyond the edge of the group nearer
-# its clock pins. It is fed from the hub and lengthened last, as the AXI4
+# its clock pins. It is fed beside the hub and lengthened last, as the AXI4
 # port registers are: on the spine's root the west staging files read 57 ps
 # late once those registers had left the spine's tree.
 dict for {group pins} $memory_groups {
@@ -489,7 +504,7 @@ dict for {group pins} $memory_groups {
     set y [expr {$low - [um 1.08] - 2 * $row_height}]
   }
   set y [expr {$y - $y % $row_height}]
-  add_clock_buffer clock_memory_$group BUFx16f [expr {($left + $right) / 2}] $y $hub_net $pins
+  add_clock_buffer clock_memory_$group BUFx16f [expr {($left + $right) / 2}] $y $feed_net $pins
   foreach pin [get_pins -of_objects [get_nets clock_memory_${group}_output]] {
     dict set sta_pins [key_of [sta::sta_to_db_pin $pin]] $pin
   }
@@ -535,17 +550,69 @@ proc partition_arrival {corner} {
   return [expr {[mean_arrival $keys $corner] + $::insertion($corner)}]
 }
 
+# The partitions' insertion grows less from the fast corner to the slow one
+# than the top's tree does. Balanced at the slow corner alone, their
+# registers stood +3.0 ps from the top's at the fast corner and -32.2 ps at
+# the slow one (run quad-route-14), against the 30 ps that the balance check
+# allows. The balance therefore brings the mean of the two corners' offsets
+# to zero. A positive offset has the partitions late.
+proc corner_offset {keys} {
+  set sum 0.0
+  foreach corner {slow fast} {
+    set sum [expr {$sum + [mean_arrival $keys $corner] + $::insertion($corner)
+      - [mean_arrival $::top_registers $corner]}]
+  }
+  return [expr {$sum / 2.0}]
+}
+
+proc branch_gap {key} {
+  return [expr {-[corner_offset [list $key]]}]
+}
+
+set partition_keys [lmap iterm $partition_pins {key_of $iterm}]
 estimate_parasitics -placement
-set gap [expr {[partition_arrival slow] - [mean_arrival $top_registers slow]}]
-if {$gap > 0} {
-  lengthen spine [[$block findInst clock_spine] findITerm A] [partition_arrival slow] $top_registers
+if {[corner_offset $partition_keys] > 0} {
+  lengthen spine [[$block findInst clock_spine] findITerm A] "" {} [list corner_offset $partition_keys]
 } else {
   foreach iterm $partition_pins {
     set branch [string map {u_tile_ clock_branch_} [[$iterm getInst] getName]]
-    lengthen $branch [[$block findInst $branch] findITerm A] \
-      [expr {[mean_arrival $top_registers slow] - $insertion(slow)}] [list [key_of $iterm]]
+    lengthen $branch [[$block findInst $branch] findITerm A] "" {} [list branch_gap [key_of $iterm]]
   }
 }
+
+# A chain stage moves its sinks by 20 to 40 ps. The driver of the early side,
+# the four branch buffers or the spine's buffer, is then sized down to the
+# size that leaves the smallest offset.
+estimate_parasitics -placement
+set offset [corner_offset $partition_keys]
+if {$offset < 0} {
+  set drivers [lmap iterm $partition_pins {$block findInst [string map {u_tile_ clock_branch_} [[$iterm getInst] getName]]}]
+} else {
+  set drivers [list [$block findInst clock_spine]]
+}
+set sizes [list [[[lindex $drivers 0] getMaster] getName]]
+foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4} {
+  lappend sizes [kit_cell $size]
+}
+set best_size [lindex $sizes 0]
+set best_offset $offset
+foreach size $sizes {
+  foreach driver $drivers {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  set offset [corner_offset $partition_keys]
+  if {abs($offset) < abs($best_offset)} {
+    set best_size $size
+    set best_offset $offset
+  }
+}
+foreach driver $drivers {
+  $driver swapMaster [[ord::get_db] findMaster $best_size]
+}
+estimate_parasitics -placement
+puts [format "clock: %s sized to %s, partitions' registers %+.1f ps from the top's over both corners" \
+  [join [lmap driver $drivers {$driver getName}] {, }] $best_size [corner_offset $partition_keys]]
 
 # Memories and the AXI4 port registers against the top's other registers
 set register_mean [mean_arrival $top_registers slow]
@@ -562,15 +629,13 @@ proc arrival_row {label keys} {
 }
 
 set lines [list [format "%-34s %8s %8s" "late arrival, ps" slow fast]]
-foreach name [list {*}[lmap i {0 1 2 3} {set i clock_trunk_$i}] clock_hub clock_spine] {
+foreach name [list {*}[lmap i {0 1 2 3} {set i clock_trunk_$i}] clock_hub clock_feed clock_spine] {
   set pin [get_pins $name/Y]
   dict set sta_pins "$name Y" $pin
   lappend lines [arrival_row "$name output" [list "$name Y"]]
 }
-set partition_keys {}
 foreach iterm $partition_pins {
   set key [key_of $iterm]
-  lappend partition_keys $key
   lappend lines [arrival_row "[[$iterm getInst] getName] clk pin" [list $key]]
 }
 lappend lines [arrival_row "top registers, mean" $top_registers]
