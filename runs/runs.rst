@@ -53,6 +53,8 @@ quad-route-14a   25adbc8   wml_quad  GDS, sign-off   +10.5 (37)  0        +5.3  
 tile-a1-4        61df856   wml_tile  A1 sign-off     -19.4 (38)  -53.1    +3.3   n/a       19   25 spare gates on tile-route-12
 quad-route-14    0e8a04c   wml_quad  GDS, sign-off   +6.0 (39)   0        +5.1   0         0    1,557 um2 cells, 266.8 x 307.8 um
 quad-a1-1        61df856   wml_quad  A1 sign-off     +6.3 (40)   0        +5.1   n/a       9    25 spare cells on quad-route-14
+quad-route-15    3ee2e30   wml_quad  GDS, sign-off   +9.5 (41)   0        +12.8  0         0    1,531 um2 cells, 266.8 x 307.8 um
+quad-a1-2        3ee2e30   wml_quad  A1 sign-off     +9.4 (42)   0        +12.8  n/a       7    25 spare cells on quad-route-15
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -273,3 +275,17 @@ Records: `closure runs on the quad's clock leaves and revision A1 <closure_12.rs
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.
+
+(41) The quad of ``quad-route-14``'s folder rebuilt from its clock stage
+with the feed buffer beside the hub and the balance on the mean of the
+slow and fast offsets (3ee2e30). SIGNOFF OPEN, 27 checks, open only on the
+two ``tool:`` rows; port skew 27.8 ps, clock slew 18.8 ps at TT. Every own
+script of the quad passes, ``make flat-timing`` (worst hold +6.7 ps at FF)
+and the clock balance (-9.2 ps at SS, +11.3 ps at FF) among them. Record:
+runs/closure_13.rst.
+
+(42) ``make a1-quad`` on ``quad-route-15``: 19 gates and 6 flops, the
+patched nets +21.3 ps of setup and +21.4 ps of hold. A1 sign-off OPEN on
+routing (7 faults on M2), DRC (12), levels (the A1 partition) and the two
+``tool:`` rows of A0; slack, equivalence, frozen, bench and mutants pass.
+The XOR below V1 is empty on 43 layers.
