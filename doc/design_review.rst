@@ -213,14 +213,14 @@ stood.
        ``check-spares-quad``, which fails on a copy with a spare flop moved
        behind a clock gate
 
-Release 1.0
+Release 1.1
 -----------
 
 Each case against what covered it in the release run: ``make signoff``
 from an empty build folder on a clean checkout at 25adbc8, with the quad
-taken again from its clock stage at 0e8a04c (runs ``tile-route-12`` and
-``quad-route-14``), the A1 targets on those databases (``tile-a1-4`` and
-``quad-a1-1``), ``make model`` and the reference model's tests in CI. The
+taken again from its clock stage at 3ee2e30 (runs ``tile-route-12`` and
+``quad-route-15``), the A1 targets on those databases (``tile-a1-4`` and
+``quad-a1-2``), ``make model`` and the reference model's tests in CI. The
 bench's twelve runs are part of the bench check of every sign-off.
 
 .. list-table::
@@ -243,8 +243,8 @@ bench's twelve runs are part of the bench check of every sign-off.
      - passed
    * - R4
      - setup and hold of both sign-offs, ``make flat-timing``
-     - open: both sign-offs pass setup and hold, but the flat analysis
-       misses func hold at FF by 2.1 ps (``signoff/pending``)
+     - passed: both sign-offs pass setup and hold, and the flat analysis
+       passes both modes at SS and FF (worst hold +6.7 ps at FF)
    * - R5
      - ``+test=workload`` (``tile_flits_per_cycle`` 0.9945),
        ``test_sustained_multicast_rate``
@@ -272,7 +272,7 @@ bench's twelve runs are part of the bench check of every sign-off.
    * - R12
      - the floorplan check in CI, the quad's clock check
      - passed: the floorplan check in CI, and the quad's clock check
-       (clock slew 18.5 ps at TT)
+       (clock slew 18.8 ps at TT)
    * - S1
      - ``make model`` (``mesh_strip_disjoint`` deadlocks,
        ``mesh_strip_exclusive`` passes), the bench's rule check

@@ -73,20 +73,23 @@ Clock
   the spine's west end.
 * The top's trunk runs from the ``clk`` pin along the spine, south of the
   keep-out, to a hub at the block's center: four BUFx12f stages and the
-  hub, about 140 ps at SS. Four equal branches (one BUFx24 each, about
-  50 ps) feed the partitions' ``clk`` pins, and the spine's own tree hangs
-  on the hub behind a delay chain that matches it to the partitions. The
-  registers of the AXI4 ports at the west end have a tree of their own,
-  and so does each group of memories, each fed from the hub by a chain of
-  buffers no more than 25 um apart.
-* Each partition's tree adds 191 to 263 ps at SS from its ``clk`` pin to
-  its earliest and latest register: a root buffer, two levels, the leaf
-  buffers, the clock gate of each buffer slice and two levels behind it.
-  The top's registers and memories are balanced against the midpoint, near
-  the partitions' mean register. In run ``quad-route-10``, balanced against
-  the latest, all the quad's registers had a mean arrival of 417 ps at SS
-  and the top's 461 ps (flat analysis); the midpoint took the top's mean
-  50 ps earlier at the clock stage (``quad-route-11``).
+  hub, about 140 ps at SS. The hub drives four equal branches, one buffer
+  each, to the partitions' ``clk`` pins, and the spine's own tree behind a
+  delay chain. The registers of the AXI4 ports at the west end have a tree
+  of their own, and so does each group of memories. Each of these is fed
+  by a chain of buffers no more than 25 um apart from a feed buffer beside
+  the hub, so that the chains' wires do not load the hub's branches.
+* Each partition's tree adds 175 to 282 ps at SS (115 to 190 ps at FF)
+  from its ``clk`` pin to its earliest and latest register, as its timing
+  view states: a root buffer, two levels, the leaf buffers, the clock gate
+  of each buffer slice and two levels behind it. This insertion grows less
+  from FF to SS than the top's tree does, so no single balance holds at
+  both corners. The midpoint of the partitions' insertion is balanced
+  against the top's mean register on the mean of the two corners' offsets.
+  In run ``quad-route-15`` the partitions stand 9.2 ps before the top's
+  mean at SS and 11.3 ps after it at FF (``make
+  check-clock-balance-quad``), and the top's mean ``clk`` arrival is
+  428.5 ps at SS.
 * The latency could shrink by about a fifth: the trunk in fewer, larger
   stages on M7, and one level fewer behind each slice's clock gate, which
   drives about fifteen registers. Each 10 ps of latency saved takes 1 ps
@@ -124,10 +127,10 @@ Power
 * The block's M7 straps run over the whole block, doubled over the staging
   register files; the chip feeds them from above M7 at its strap pitch.
 * Static IR drop: 0.399% in the partition (run ``tile-route-12``) and
-  0.784% at the top (run ``quad-route-14``), 1.184% together, which leaves
+  0.784% at the top (run ``quad-route-15``), 1.184% together, which leaves
   1.8% of the specification's 3% to the chip's own grid.
-* Power at SS on the bench's sustained workload: 233.05 mW for the quad with
-  its four partitions (run ``quad-route-14``, an estimate, since the
+* Power at SS on the bench's sustained workload: 232.90 mW for the quad with
+  its four partitions (run ``quad-route-15``, an estimate, since the
   memories have typical views only).
 
 Traffic rules
@@ -168,9 +171,9 @@ What is open
 ------------
 
 The state of sign-off and the open items are in the README and in
-``signoff/pending``. Two of them bear on integration. The flat analysis of
-run ``quad-route-14`` misses hold at FF by 2.1 ps, worst on an AXI4 read
-data input into the staging registers, counted from the mean ``clk`` arrival of all the
-quad's registers. The top's registers stand up to
-32.9 ps after the partitions' at SS, against the 30 ps that the project
-allows itself.
+``signoff/pending``. None of them changes what is stated above. The quad's
+two open sign-off rows concern how the command reads the abutted
+feed-through ports, and A1's open items lie beside its patches inside the
+block. The flat analysis of run ``quad-route-15`` meets setup and hold in
+both modes at SS and FF, counted from the mean ``clk`` arrival of all the
+quad's registers (worst hold +6.7 ps at FF).

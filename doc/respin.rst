@@ -432,6 +432,6 @@ What was run
   320 ps), routing (19 faults beside the patched cells) and DRC (6 faults
   at four places). ``make xor-a1-tile`` finds the XOR empty on all 42
   layers below V1. These misses are listed in ``signoff/pending``.
-* ``make a1-quad`` on ``quad-route-14`` (run ``quad-a1-1``): see the
+* ``make a1-quad`` on ``quad-route-15`` (run ``quad-a1-2``): see the
   runs' record of the closure runs for its figures.
 * The SRAM views are typical only, so every slack here is an estimate.
