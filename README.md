@@ -12,61 +12,62 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-14`, made by `make
+*The quad `wml_quad` routed (run `quad-route-15`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
-clock nets with the buffered chains from the hub to the AXI4 registers and
-the memories. The partition alone (run `tile-route-12`) is in
+clock nets with the buffered chains from beside the hub to the AXI4
+registers and the memories. The partition alone (run `tile-route-12`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
-## Release 1.0
+## Release 1.1
 
-This state is release 1.0. Its figures come from one whole run: `make
+This state is release 1.1. Its figures come from one whole run: `make
 signoff` from an empty build folder on a clean checkout at 25adbc8, with
-the quad rebuilt in the same folder from its clock stage at 0e8a04c (the
+the quad rebuilt in the same folder from its clock stage at 3ee2e30 (the
 flow of this release), then the A1 targets, the A1 sign-offs, the hand-off
 views and `signoff run --release` on those databases
-([runs/closure_12.rst](runs/closure_12.rst), figures recorded with
-`--record` in [runs/signoff.csv](runs/signoff.csv)).
+([runs/closure_12.rst](runs/closure_12.rst) for the partition and its A1,
+[runs/closure_13.rst](runs/closure_13.rst) for the quad and its A1; figures
+recorded with `--record` in [runs/signoff.csv](runs/signoff.csv)). Release
+1.0 (tag `release-1.0`) had the quad of run `quad-route-14`, which missed
+the project's own flat hold and clock balance checks.
 
 | level | A0 | A1 |
 |---|---|---|
 | partition `wml_tile` | SIGNOFF PASS, 29 checks (`tile-route-12`); `--release` PASS, 30 checks | SIGNOFF FAIL: slack, electrical, routing, DRC (`tile-a1-4`) |
-| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-14`); `--release` FAIL on those two rows, 28 checks pass | SIGNOFF FAIL: routing and DRC beside the patch, levels (the A1 partition), and the two `tool:` rows (`quad-a1-1`) |
+| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-15`); `--release` FAIL on those two rows, 28 checks pass | SIGNOFF OPEN: routing and DRC beside the patch, levels (the A1 partition), and the two `tool:` rows (`quad-a1-2`) |
 
 Neither revision is signed off at every level. A0's partition is signed
 off; A0's quad passes every check but the two that signoff 1.6d cannot
 judge on abutted feed-through ports, with `make check-feedthroughs-quad`
-standing in. Two of the project's own checks of the quad fail by small
-margins (flat hold at FF, clock balance), and so does the partition's A1
-reserve check. A1's partition misses setup by 19.4 ps after three patches
-of different design. Every open item is in
-[signoff/pending](signoff/pending) with its figure and cause. The release
-commit is tagged `release-1.0`.
+standing in. Every own script passes but the partition's A1 reserve check.
+A1's partition misses setup by 19.4 ps after three patches of different
+design. Every open item is in [signoff/pending](signoff/pending) with its
+figure and cause. The release commit is tagged `release-1.1`.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | run |
 |---|---|---|---|---|
 | core clock, partition | 0.943 ns at SS, setup and hold met | setup +5.6 ps at SS, hold +3.3 ps at FF | setup -19.4 ps at SS on 7 endpoints, hold +3.3 ps at FF | `tile-route-12`, `tile-a1-4` |
-| core clock, quad | 0.943 ns at SS, setup and hold met | setup +6.0 ps at SS, hold +5.1 ps at FF | setup +6.3 ps at SS, hold +5.1 ps at FF; the patched nets +63.6 ps and +19.3 ps | `quad-route-14`, `quad-a1-1` |
-| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 18.5 ps (73.5 ps in `quad-route-13`) | partition 19.6 ps | sign-off |
-| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 42.3 ps at SS | partition 44.3 ps | sign-off |
-| flat timing across the levels | setup and hold met in both modes | setup +6.0 ps, hold +8.1 ps at SS; func hold -2.1 ps at FF, worst on an AXI4 read data input (open); shift hold +3.2 ps at FF (`make flat-timing`) | not run | `quad-route-14` |
-| quad clock against the partitions | within 30 ps (project's check) | 30.0 to 32.9 ps at SS (open), 1.9 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-14` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +9.5 ps at SS, hold +12.8 ps at FF | setup +9.4 ps at SS, hold +12.8 ps at FF; the patched nets +21.3 ps and +21.4 ps | `quad-route-15`, `quad-a1-2` |
+| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 18.8 ps (73.5 ps in `quad-route-13`) | partition 19.6 ps | sign-off |
+| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 27.8 ps at SS | partition 44.3 ps | sign-off |
+| flat timing across the levels | setup and hold met in both modes | setup +9.5 ps, hold +16.9 ps at SS; hold +6.7 ps at FF in both modes (`make flat-timing`) | not run | `quad-route-15` |
+| quad clock against the partitions | within 30 ps (project's check) | 9.2 ps at SS, 11.3 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-15` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | 8 cycles | `python3 model/wml_model.py` |
 | partition utilization | 53% | 53% at floorplan | unchanged placement | `tile-route-12` |
 | outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | as A0 (frozen check) | sign-off |
 | channels between partitions | at most 12 um | 10.15 um | as A0 | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 2.8%, quad 0.3% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-12`, `quad-route-14` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.13%, 23.3 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 25 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 19 of 442 gates and 6 of 21 flops | `tile-route-12`, `quad-route-14` |
-| A1 changes | at most 30 spare gates each | | unicast first 25 gates; error flag 19 gates and 6 flops | `tile-a1-4`, `quad-a1-1` |
+| SLVT share | at most 35% of cells | partition 2.8%, quad 0.3% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-12`, `quad-route-15` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.20%, 23.3 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 25 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 19 of 442 gates and 6 of 21 flops | `tile-route-12`, `quad-route-15` |
+| A1 changes | at most 30 spare gates each | | unicast first 25 gates; error flag 19 gates and 6 flops | `tile-a1-4`, `quad-a1-2` |
 | A1 setup reserve in A0 | 240 ps kept by the flow (the routed patch costs about 224 ps) | 204.3 ps (open, `make check-a1-reserve-tile`) | | `tile-route-12` |
-| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-4`, `quad-a1-1` |
+| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-4`, `quad-a1-2` |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.399%, quad 0.784%, 1.184% together (`make check-ir-share`) | as A0 | sign-off |
-| power | | partition 38.52 mW, quad 233.05 mW with four partitions (estimates: typical-only SRAM views) | partition 38.52 mW | sign-off |
+| power | | partition 38.52 mW, quad 232.90 mW with four partitions (estimates: typical-only SRAM views) | partition 38.52 mW | sign-off |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | passed | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | passed | sign-off |
 
@@ -99,21 +100,18 @@ Open (each in [signoff/pending](signoff/pending)):
   on the partitions' own pins at the block's edge, so those 5,464 nets
   carry no top-level wire and their port buffer is the partition's own;
   signoff 1.6d reads such a net as unrouted and such a port as unbuffered
-  (tried again on `quad-route-14`). `make check-feedthroughs-quad` stands
+  (tried again on `quad-route-15`). `make check-feedthroughs-quad` stands
   in, and fails on its damaged copy.
-- the quad's flat hold at FF (-2.1 ps, worst on an AXI4 read data input) and its
-  clock balance (32.9 ps against 30 ps), both moved by the clock leaf split
-  that fixed the TT clock slew.
 - A1 of the partition: -19.4 ps of setup, 11 spare inputs at 326.8 ps of
   slew against 320 ps, 19 routing faults and 6 DRC faults beside the
   patch. The patched path ends at the enables of the input buffers' front
   clock gates, which also hold A0's reserve at 204.3 ps against 240 ps.
   Three patches of different design have missed it (-33.0, -96.2 and
   -19.4 ps).
-- A1 of the quad: setup and hold pass, but 9 routing faults of the patch's
-  wires on M2 (2 corner spacing, 7 minimum area) and the DRC deck's faults
-  there and in the A1 partitions fail, and its levels check fails while
-  A1's partition is not signed off.
+- A1 of the quad: setup and hold pass, but 7 routing faults of the patch's
+  wires on M2 (1 corner spacing, 6 minimum area) and the DRC deck's 12
+  faults there and in the A1 partitions are open, and so is its levels
+  check while A1's partition is not signed off.
 
 ## Tools
 
