@@ -332,6 +332,108 @@ if {[llength $blocking] > 0} {
   exit 1
 }
 
+# M2 PATCHES ON KEPT PIN VIAS
+# Where the router stacks a VIA23 on a kept pin via, the two via pads are
+# all the M2 there (0.000504 um2 against the rule's 0.000666), and the pin
+# that stood in for them in this session is spared the minimum area rule.
+# Run quad-a1-2 left six such faults and tile-a1-4 four, most with a V1
+# enclosure fault of the deck beside them. A via with no M2 segment of its
+# net on it gets a patch 10 nm longer along its track, on the side with
+# more room to the next M2 shape of another net.
+proc m2_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        if {[[$shape getTechLayer] getName] eq "M2"} {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] segment]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+      set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M2"} {
+          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] pad]
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return $rects
+}
+
+set other_m2 {}
+if {[info exists held_shapes(M2)]} {
+  set other_m2 $held_shapes(M2)
+}
+array set own_m2 {}
+foreach name $changed {
+  set own_m2($name) [m2_rects [$block findNet $name]]
+  foreach rect $own_m2($name) {
+    lappend other_m2 [list {*}[lrange $rect 0 3] $name]
+  }
+}
+lassign $via_m2 vx1 vy1 vx2 vy2
+foreach via $a0_vias {
+  lassign $via x y name
+  lappend other_m2 [list [expr {$x + $vx1}] [expr {$y + $vy1}] [expr {$x + $vx2}] [expr {$y + $vy2}] $name]
+}
+
+set patch_length [expr {round(0.010 * $dbu)}]
+set patches 0
+foreach via $a0_vias {
+  lassign $via x y name
+  set covered 0
+  foreach rect $own_m2($name) {
+    lassign $rect rx1 ry1 rx2 ry2 kind
+    if {$kind eq "segment" && $rx1 <= $x && $rx2 >= $x && $ry1 <= $y && $ry2 >= $y} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    continue
+  }
+  set left_room $dbu
+  set right_room $dbu
+  foreach rect $other_m2 {
+    lassign $rect rx1 ry1 rx2 ry2 owner
+    if {$owner eq $name || $ry2 <= $y + $vy1 || $ry1 >= $y + $vy2} {
+      continue
+    }
+    if {$rx2 <= $x + $vx1} {
+      set room [expr {$x + $vx1 - $rx2}]
+      set left_room [expr {min($left_room, $room)}]
+    } elseif {$rx1 >= $x + $vx2} {
+      set room [expr {$rx1 - $x - $vx2}]
+      set right_room [expr {min($right_room, $room)}]
+    }
+  }
+  if {$left_room >= $right_room} {
+    set patch [list [expr {$vx1 - $patch_length}] $vy1 $vx2 $vy2]
+  } else {
+    set patch [list $vx1 $vy1 [expr {$vx2 + $patch_length}] $vy2]
+  }
+  dict lappend via_operations $name [list path M2 ROUTED] [list point $x $y] [list rect {*}$patch]
+  incr patches
+}
+puts "a1 route: $patches kept pin vias without an M2 segment of their net take an M2 patch"
+
 # WIRES OUT
 set unrouted {}
 foreach name $changed {
