@@ -219,8 +219,8 @@ Release 1.1
 Each case against what covered it in the release run: ``make signoff``
 from an empty build folder on a clean checkout at 25adbc8, with the quad
 taken again from its clock stage at 3ee2e30 (runs ``tile-route-12`` and
-``quad-route-15``), the A1 targets on those databases (``tile-a1-4`` and
-``quad-a1-2``), ``make model`` and the reference model's tests in CI. The
+``quad-route-15``), the A1 targets on those databases (``tile-a1-5`` and
+``quad-a1-3``), ``make model`` and the reference model's tests in CI. The
 bench's twelve runs are part of the bench check of every sign-off.
 
 .. list-table::

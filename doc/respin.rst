@@ -434,4 +434,9 @@ What was run
   layers below V1. These misses are listed in ``signoff/pending``.
 * ``make a1-quad`` on ``quad-route-15`` (run ``quad-a1-2``): see the
   runs' record of the closure runs for its figures.
+* Both levels again with an M2 patch on every kept pin via that has no M2
+  segment of its net (runs ``tile-a1-5`` and ``quad-a1-3``): the minimum
+  area faults on M2 and the V1 enclosure faults at stacked pin vias are
+  gone at both levels, and the partition's timing is as in ``tile-a1-4``.
+  The figures are in the runs' record of the closure runs.
 * The SRAM views are typical only, so every slack here is an estimate.

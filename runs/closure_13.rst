@@ -125,6 +125,50 @@ NOR2 of group ``spare_05`` in place of that of ``spare_axi_r``, and timing
 repair left a different spare flop at SDFHx2 (``spare_40`` in place of
 ``spare_08``). doc/wml_quad_spares.csv was written again from this run.
 
+Minimum area at kept pin vias
+-----------------------------
+
+The six minimum-area faults of ``quad-a1-2`` on M2, and four of
+``tile-a1-4``, lay where the ECO router had stacked a VIA23 on a kept A0
+pin via. In the routing session the via's M2 stands in as a pin of its
+net, and a pin is spared the minimum area rule, so the two via pads were
+all the M2 left there (0.000504 um2 against 0.000666). The deck's V1
+enclosure faults stood at the same places. The routing script (6bdcb8d)
+now gives every kept pin via with no M2 segment of its own net on it a
+patch 10 nm longer along its track, on the side with more room to the next
+M2 shape of another net. Tried on the last round of ``quad-a1-2`` outside
+the flow, the six patches left the flow's own check with no fault on the
+routed nets.
+
+``make signoff-a1 SIGNOFF_FLAGS=--record`` then rebuilt both A1 levels
+from their routing rounds (runs ``tile-a1-5`` and ``quad-a1-3``):
+
+==========================  ============  ============  ============  ============
+figure                      tile-a1-4     tile-a1-5     quad-a1-2     quad-a1-3
+==========================  ============  ============  ============  ============
+routing faults (sign-off)   19            15            7             1
+DRC faults (sign-off)       6             4             12            6
+setup at SS                 -19.4 ps      -19.4 ps      +9.4 ps       +9.4 ps
+hold at FF                  +3.3 ps       +3.3 ps       +12.8 ps      +12.8 ps
+==========================  ============  ============  ============  ============
+
+Every minimum-area fault and every V1 enclosure fault is gone at both
+levels. The quad's one routing fault left is the corner spacing between the
+kept pin vias of ``spare_01_low`` and ``spare_01_low_b``, two tie nets of
+one spare group, which no round can move, and its DRC faults are that
+place and the A1 partition's two, each seen as M2 and V1 corner spacing.
+The XOR below V1 stays empty on 42 and 43 layers. The partition's remaining 15 routing faults are exactly those of
+``tile-a1-4`` less the four minimum-area ones: nine corner spacing faults
+on M2 (eight of them between a spare group's tie net and a spare output's
+access stub),
+four end-of-line faults on M5 and one corner spacing fault each on M3 and
+M4, each between a wire that A1 routed and one that it keeps from A0. The flow's own check
+of each routing round does not count them as sign-off does: it read 7
+faults after the partition's fourth round and 24 after the fifth, whose
+wires are kept, while sign-off counts 15. The rounds therefore steer on a
+count that sign-off does not share, which stays listed as a weakness of
+the A1 flow.
+
 Not part of the result
 ----------------------
 

@@ -55,6 +55,8 @@ quad-route-14    0e8a04c   wml_quad  GDS, sign-off   +6.0 (39)   0        +5.1  
 quad-a1-1        61df856   wml_quad  A1 sign-off     +6.3 (40)   0        +5.1   n/a       9    25 spare cells on quad-route-14
 quad-route-15    3ee2e30   wml_quad  GDS, sign-off   +9.5 (41)   0        +12.8  0         0    1,531 um2 cells, 266.8 x 307.8 um
 quad-a1-2        3ee2e30   wml_quad  A1 sign-off     +9.4 (42)   0        +12.8  n/a       7    25 spare cells on quad-route-15
+tile-a1-5        6bdcb8d   wml_tile  A1 sign-off     -19.4 (43)  -53.1    +3.3   n/a       15   25 spare gates on tile-route-12
+quad-a1-3        6bdcb8d   wml_quad  A1 sign-off     +9.4 (43)   0        +12.8  n/a       1    25 spare cells on quad-route-15
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -289,3 +291,10 @@ patched nets +21.3 ps of setup and +21.4 ps of hold. A1 sign-off OPEN on
 routing (7 faults on M2), DRC (12), levels (the A1 partition) and the two
 ``tool:`` rows of A0; slack, equivalence, frozen, bench and mutants pass.
 The XOR below V1 is empty on 43 layers.
+
+(43) ``make signoff-a1`` with the M2 patches on kept pin vias (6bdcb8d),
+on ``tile-route-12`` and ``quad-route-15``. Both A1 sign-offs OPEN, every
+failing item listed: the partition on slack (-19.4 ps), electrical,
+routing (15 faults) and DRC (4); the quad on routing (1 fault), DRC (6),
+levels and the two ``tool:`` rows. No minimum area or V1 enclosure fault is
+left at either level. Record: runs/closure_13.rst.
