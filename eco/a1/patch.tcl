@@ -389,6 +389,40 @@ foreach net [$block getNets] {
 puts "a1 spares: $facing_pairs pairs of tie vias face each other on one M2 track"
 array set untied {}
 
+# A gate whose output stub's VIA12 and an input's tie VIA12 sit on one M2
+# track with less than twice that spacing between their pads is cramped: no
+# wire end fits between them, so once the two carry patch nets the router
+# must reach each pad from outside the pair or from M3. Run tile-a1-6 left a short there between a spare
+# inverter's input and output, and the corner spacing faults of tile-a1-5
+# between tie nets and access stubs stood at such pairs. Cramped gates are
+# passed over.
+array set cramped {}
+foreach inst $spare_cells {
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set points [points_on_pin $iterm M1 [wire_via_points [$net getWire] VIA12]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs {*}$points
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs {*}$points
+    }
+  }
+  foreach output $outputs {
+    foreach input $inputs {
+      if {[lindex $output 1] == [lindex $input 1]
+          && abs([lindex $output 0] - [lindex $input 0]) - $via_m2_width < 2 * $facing_gap} {
+        set cramped([$inst getName]) 1
+      }
+    }
+  }
+}
+puts "a1 spares: [array size cramped] gates with an input's tie via facing the output's via on one M2 track"
+
 # The pins of a spare that are to share one net, a list of pin lists, and
 # the inputs left out of it stay on the tie. True when a facing pair
 # would carry two nets.
@@ -441,6 +475,10 @@ proc take_spare {base point {clock ""} {pattern {}}} {
       incr ::facing_skipped
       continue
     }
+    if {[info exists ::cramped([$inst getName])]} {
+      incr ::cramped_skipped
+      continue
+    }
     set distance [manhattan [centre $inst] $point]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
@@ -461,6 +499,7 @@ proc take_spare {base point {clock ""} {pattern {}}} {
   return $best
 }
 set facing_skipped 0
+set cramped_skipped 0
 
 proc mean_point {points} {
   set sum_x 0
@@ -612,7 +651,7 @@ proc nearest {place points} {
 }
 
 proc report_patch {level limit} {
-  puts "a1 $level: $::facing_skipped nearer spares passed over, where two facing tie vias would carry two nets"
+  puts "a1 $level: $::facing_skipped nearer spares passed over, where two facing tie vias would carry two nets, and $::cramped_skipped cramped ones"
   puts "\nA1 patch of $level"
   puts [format "%-20s %-28s %-8s %16s %9s" role spare cell "at (um)" "reach um"]
   set gates 0

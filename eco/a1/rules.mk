@@ -57,7 +57,7 @@ a1-plan-tile:
 	  > $(ECO_A1)/wml_tile/patch.log 2>&1 || touch $(ECO_A1)/wml_tile/patch.failed
 	sed -n '/^A1 patch/,/^a1 wml_tile/p' $(ECO_A1)/wml_tile/patch.log
 	grep -E '^(PASS|FAIL|a1 tile)' $(ECO_A1)/wml_tile/patch.log
-	$(call eco_a1_prove,wml_tile,.A(a1_held_back_0),.A(a1_held_back_1),request_masked)
+	$(call eco_a1_prove,wml_tile,.B2(a1_unicast_elsewhere_0),.B2(a1_unicast_elsewhere_1),request_masked)
 	test ! -e $(ECO_A1)/wml_tile/patch.failed
 
 a1-plan-quad:

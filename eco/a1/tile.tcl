@@ -141,37 +141,103 @@ if {$routed} {
 }
 estimate_parasitics -placement
 set a0_slacks [group_slacks]
+set a0_design [sta::worst_slack -max]
 
 # RESERVATION PASS
-# A unicast head passes the reservation, so every load of reserve_clear
-# moves to its OR with the inverted multicast bit. An AO22 with both inputs
-# of each pair tied together makes the OR.
+# A unicast head passes the reservation: reserve_pass = reserve_clear or not
+# multicast. reserve_clear is a NAND2 of the holder's inverted output and
+# the reservation term (reserve_clear = holder or no reserved output
+# needed), so the NAND2's holder input moves to the AND of that input with
+# the multicast bit, and the same NAND2 then gives reserve_pass. The late
+# reservation term keeps its one gate, and the AND sits on the holder's
+# side, which arrives about 100 ps earlier. Where A0 inverts the multicast
+# bit, the request mask below reads that inverter's output, and the AND is
+# a NOR2 of the holder bit (a spare inverter of the NAND2's input) and the
+# flop's output, one gate after the flop, an x1 that A0 already loads.
+# Where A0 has no such inverter, a spare one serves the mask and the AND,
+# an AO22 with both inputs of each pair tied together. An AO22 on the
+# NAND2's output put 50 ps on the path into the input buffers' clock-gate
+# enables (runs tile-a1-4 and tile-a1-5). The NAND2's output net keeps the
+# A0 name reserve_clear and carries the A1 RTL's reserve_pass; its loads
+# are A0's.
+
+# Net that a net carries through buffers
+proc buffered_from {net} {
+  while {1} {
+    set source [driver $net]
+    if {$source eq "" || ![regexp {^(BUF|HB)} [base_of [$source getInst]]]} {
+      return $net
+    }
+    set net [pin_net [$source getInst] A]
+  }
+}
+
 for {set i 0} {$i < $ports} {incr i} {
-  set toward [concat [net_points $reserve_clear($i) driver] \
-    [lmap iterm $reserve_loads($i) {centre [$iterm getInst]}]]
-  set reserve_pass($i) [patch_gate reserve_pass_$i AO22x1 \
-    [list A1 $reserve_clear($i) A2 $reserve_clear($i) B1 $mcast_n($i) B2 $mcast_n($i)] \
-    "u_router.u_allocator.reserve_pass\[$i\]" $toward]
-  move_loads $reserve_loads($i) $reserve_pass($i)
+  set source [driver $reserve_clear($i)]
+  if {$source eq "" || ![regexp {^NAND2x} [base_of [$source getInst]]]} {
+    stop "reserve_clear\[$i\] is not driven by a NAND2"
+  }
+  set reserve_nand($i) [$source getInst]
+  set holder_n [pin_net [flop_named "u_router.u_allocator.holder\[$i\]"] QN]
+  set holder_pins {}
+  foreach pin {A B} {
+    if {[buffered_from [pin_net $reserve_nand($i) $pin]] eq $holder_n} {
+      lappend holder_pins $pin
+    }
+  }
+  if {[llength $holder_pins] != 1} {
+    stop "reserve_clear\[$i\]'s NAND2 has [llength $holder_pins] inputs on holder\[$i\]"
+  }
+  set reserve_pin($i) [lindex $holder_pins 0]
+  set holder_net [pin_net $reserve_nand($i) $reserve_pin($i)]
+  set multicast($i) ""
+  foreach iterm [loads $mcast_n($i)] {
+    set inst [$iterm getInst]
+    if {[regexp {^INVx} [base_of $inst]] && ![string match spare_* [$inst getName]]} {
+      set multicast($i) [pin_net $inst Y]
+      break
+    }
+  }
+  if {$multicast($i) eq ""} {
+    set multicast($i) [patch_gate multicast_$i INVx1 [list A $mcast_n($i)] a1_multicast_$i \
+      [list [centre $reserve_nand($i)]]]
+    set reserve_gate($i) [patch_gate reserve_gate_$i AO22x1 \
+      [list A1 $holder_net A2 $multicast($i) B1 $holder_net B2 $multicast($i)] a1_reserve_gate_$i \
+      [list [centre $reserve_nand($i)]]]
+  } else {
+    set holder($i) [patch_gate holder_$i INVx1 [list A $holder_net] a1_holder_$i \
+      [list [centre $reserve_nand($i)]]]
+    set reserve_gate($i) [patch_gate reserve_gate_$i NOR2x1 [list A $holder($i) B $mcast_n($i)] \
+      a1_reserve_gate_$i [list [centre $reserve_nand($i)]]]
+  }
+  move_loads [list [$reserve_nand($i) findITerm $reserve_pin($i)]] $reserve_gate($i)
 }
 
 # MASKS
-# held_back = multicast head and a unicast candidate elsewhere, and
-# request = candidate and not held_back. Input i looks for a unicast
-# candidate among the other four only, since its own head is no unicast when
-# its mask applies. Each set of four is two of five common pairs, and a pair
-# is low while either of its heads is a unicast candidate.
+# request = candidate and not (multicast head and a unicast candidate
+# elsewhere). Input i looks for a unicast candidate among the other four
+# only, since its own head is no unicast when its mask applies. Each set of
+# four is two of five common pairs, and a pair is low while either of its
+# heads is a unicast candidate. The NAND2 of input i's two pairs is high
+# while a unicast candidate waits elsewhere, and request is an AOI22 with
+# both inputs of one pair on the inverted candidate:
+#   request = not (not candidate or multicast and elsewhere)
+# The multicast bit reaches the mask through its inverse, so that each
+# head's flop, an x1, drives three new pins: two pair gates and the
+# reservation gate or inverter. In runs tile-a1-4 and tile-a1-5 the patch
+# hung six new pins on each of them, and 11 pins of input 0's net broke the
+# slew limit.
 set pairs {{1 2} {3 4} {0 3} {1 4} {0 2}}
 set halves {{{1 2} {3 4}} {{0 2} {3 4}} {{0 3} {1 4}} {{0 2} {1 4}} {{0 3} {1 2}}}
 
 # The spares are taken from the arbiter back towards the candidate drivers,
 # so that each gate of the three levels sits by the gate that it drives.
 for {set i 0} {$i < $ports} {incr i} {
-  set request($i) [patch_gate request_$i NOR2x1 {} "u_router.u_allocator.request\[$i\]" \
-    [lmap iterm $request_loads($i) {centre [$iterm getInst]}] {A B}]
+  set request($i) [patch_gate request_$i AOI22x1 {} "u_router.u_allocator.request\[$i\]" \
+    [lmap iterm $request_loads($i) {centre [$iterm getInst]}] {{A1 A2} B1 B2}]
   set request_point [centre $patch_inst(request_$i)]
-  set held_back($i) [patch_gate held_back_$i AOI22x1 {} a1_held_back_$i [list $request_point] \
-    {A1 A2 {B1 B2}}]
+  set elsewhere($i) [patch_gate elsewhere_$i NAND2x1 {} a1_unicast_elsewhere_$i [list $request_point] \
+    {A B}]
   set absent($i) [patch_gate absent_$i INVx1 [list A $candidate($i)] a1_absent_$i [list $request_point]]
 }
 
@@ -180,7 +246,7 @@ foreach pair $pairs {
   set users {}
   for {set i 0} {$i < $ports} {incr i} {
     if {[lsearch -exact [lindex $halves $i] $pair] >= 0} {
-      lappend users [centre $patch_inst(held_back_$i)]
+      lappend users [centre $patch_inst(elsewhere_$i)]
     }
   }
   set no_unicast($pair) [patch_gate no_unicast_$a$b AOI22x1 \
@@ -190,15 +256,15 @@ foreach pair $pairs {
 
 for {set i 0} {$i < $ports} {incr i} {
   lassign [lindex $halves $i] first second
-  connect_inputs held_back_$i \
-    [list A1 $no_unicast($first) A2 $no_unicast($second) B1 $mcast_n($i) B2 $mcast_n($i)]
-  connect_inputs request_$i [list A $held_back($i) B $absent($i)]
+  connect_inputs elsewhere_$i [list A $no_unicast($first) B $no_unicast($second)]
+  connect_inputs request_$i [list A1 $absent($i) A2 $absent($i) B1 $multicast($i) B2 $elsewhere($i)]
   move_loads $request_loads($i) $request($i)
 }
 
 report_patch wml_tile 30
 
-# Every load of candidate but the advance OR now reads the request nets
+# Every load of candidate but the advance OR now reads the request nets,
+# and every reservation NAND2 the holder's AND with the multicast bit
 for {set i 0} {$i < $ports} {incr i} {
   foreach iterm [loads $candidate($i)] {
     set inst [$iterm getInst]
@@ -206,16 +272,15 @@ for {set i 0} {$i < $ports} {incr i} {
       fail request_loads "[plain [$inst getName]] still reads candidate\[$i\]"
     }
   }
-  foreach iterm [loads $reserve_clear($i)] {
-    if {![info exists spare_taken([[$iterm getInst] getName])]} {
-      fail reserve_loads "[plain [[$iterm getInst] getName]] still reads reserve_clear\[$i\]"
-    }
+  if {[pin_net $reserve_nand($i) $reserve_pin($i)] ne $reserve_gate($i)} {
+    fail reserve_gate "[plain [$reserve_nand($i) getName]]/$reserve_pin($i) does not read a1_reserve_gate_$i"
   }
 }
 
 # A1 TIMING
 estimate_parasitics -placement
 set a1_slacks [group_slacks]
+set a1_design [sta::worst_slack -max]
 puts "\nSetup slack through the patch nets, ps"
 puts [format "%-32s %6s %10s %10s %10s %10s" endpoints count "A0 estim." "A1 estim." "A0 extr." "A1 proj."]
 set worst ""
@@ -237,6 +302,11 @@ foreach {label pattern} [concat $endpoint_groups {other {}}] {
     set worst $projected
   }
 }
+
+# The patch also loads A0 nets that it reads, such as the multicast bits'
+# inverters, so the whole partition is timed too
+puts [format "\nWorst setup slack of the partition, placement estimate: A0 %.1f ps, A1 %.1f ps" \
+  $a0_design $a1_design]
 
 set request_nets [lmap i [lsort -integer [array names request]] {get_nets [$request($i) getName]}]
 report_checks -through $request_nets -path_delay max -group_path_count 10 -endpoint_path_count 1 \
