@@ -52,8 +52,9 @@ drt::check_drc -output_file $report \
 # FAULTS OF THE ROUTED NETS
 # Faults among held wires alone were in A0 already. The held signal net in
 # a fault with a routed net is released, and the next round routes the two
-# together. A clock net stays held, and the fault's marker, grown by 20 nm,
-# becomes a keep-out box on its layer for the routed nets.
+# together. A clock net or a spare's access stub stays held, and the
+# fault's marker, grown by 20 nm, becomes a keep-out box on its layer for
+# the routed nets.
 set routed_set [dict create]
 foreach name $routed {
   dict set routed_set [string map {\\ ""} $name] 1
@@ -100,9 +101,14 @@ foreach {match type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
   set keep_out [expr {[llength $held] == 0}]
   foreach name $held {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
       lappend releases $name
     } else {
+      # A clock or supply net, or a spare output's access stub, which has
+      # one pin, so that no round routes it again and its A0 wire stays
+      # (run tile-a1-7: five corner spacing faults between tie nets and
+      # stubs after five rounds)
       set keep_out 1
     }
   }

@@ -270,6 +270,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
 set violations 0
 set pin_via_faults 0
 set blocking {}
+set stub_keepouts {}
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
   set text [read $stream]
@@ -293,6 +294,18 @@ if {[file exists $drc_report]} {
     # held signal nets within 200 nm of it make room
     if {[string match *obstruction* $sources]} {
       lappend names {*}[held_nets_at $layer {*}$box]
+      # A spare output's access stub has one pin, so a released stub gets
+      # no wire in the round and its A0 wire comes back beside the new
+      # ones. The fault's place becomes a keep-out box instead.
+      foreach name $names {
+        set net [$block findNet $name]
+        if {![dict exists $changed_set $name] && $net ne "NULL"
+            && [$net getITermCount] + [$net getBTermCount] < 2} {
+          lassign $box fx1 fy1 fx2 fy2
+          lappend stub_keepouts [list $layer [expr {$fx1 - 20}] [expr {$fy1 - 20}] \
+            [expr {$fx2 + 20}] [expr {$fy2 + 20}]]
+        }
+      }
     } else {
       set grow [expr {round(0.2 * $dbu)}]
       lassign $box fx1 fy1 fx2 fy2
@@ -305,6 +318,10 @@ if {[file exists $drc_report]} {
       }
     }
     foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+      }
       if {![dict exists $changed_set $name] && [lsearch -exact $blocking $name] < 0} {
         lappend blocking $name
       }
@@ -317,7 +334,7 @@ if {[file exists $drc_report]} {
 # or leave routed nets too little room. Such a neighbour is released, and
 # the next round routes it again with the changed nets. Clock and supply
 # nets are never released.
-if {[llength $blocking] > 0} {
+if {[llength $blocking] > 0 || [llength $stub_keepouts] > 0} {
   foreach name $blocking {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
@@ -325,10 +342,18 @@ if {[llength $blocking] > 0} {
       exit 1
     }
   }
-  set stream [open $released_file a]
-  puts $stream [join $blocking \n]
-  close $stream
-  puts "a1 route: release [llength $blocking] held nets after $violations router violations: [join $blocking { }]"
+  if {[llength $blocking] > 0} {
+    set stream [open $released_file a]
+    puts $stream [join $blocking \n]
+    close $stream
+  }
+  if {[llength $stub_keepouts] > 0} {
+    set stream [open [file join $::env(OUT) keepout.txt] a]
+    puts $stream [join $stub_keepouts \n]
+    close $stream
+  }
+  puts "a1 route: release [llength $blocking] held nets and keep [llength $stub_keepouts] places clear\
+    after $violations router violations: [join $blocking { }]"
   exit 1
 }
 
@@ -433,6 +458,154 @@ foreach via $a0_vias {
   incr patches
 }
 puts "a1 route: $patches kept pin vias without an M2 segment of their net take an M2 patch"
+
+# CORNERS BETWEEN KEPT PIN VIAS
+# Two kept pin vias of different nets on neighbouring M2 tracks, one pitch
+# apart along them, meet corner to corner closer than M2's 20 nm corner
+# spacing. In A0 a wire of one of them ran on past the other's pad, so the
+# two ran side by side; the ECO router may end that wire at its own pad
+# (run quad-a1-3, the tie nets spare_01_low and spare_01_low_b), and no
+# round can move either via. The pad with more room along its track is then
+# drawn on to end flush with the other's, which restores the side-by-side
+# run, when that leaves M2's 31 nm end-to-end spacing to the next shape of
+# another net on its track.
+set corner_spacing [expr {round(0.020 * $dbu)}]
+set end_gap [expr {round(0.031 * $dbu)}]
+set pad_width [expr {$vx2 - $vx1}]
+set pad_height [expr {$vy2 - $vy1}]
+proc track_room {x y name side} {
+  upvar vx1 vx1 vy1 vy1 vx2 vx2 vy2 vy2 other_m2 other_m2 dbu dbu
+  set room $dbu
+  foreach rect $other_m2 {
+    lassign $rect rx1 ry1 rx2 ry2 owner
+    if {$owner eq $name || $ry2 <= $y + $vy1 || $ry1 >= $y + $vy2} {
+      continue
+    }
+    if {$side > 0 && $rx1 >= $x + $vx2} {
+      set room [expr {min($room, $rx1 - $x - $vx2)}]
+    } elseif {$side < 0 && $rx2 <= $x + $vx1} {
+      set room [expr {min($room, $x + $vx1 - $rx2)}]
+    }
+  }
+  return $room
+}
+# True where M2 of the net's own runs on from its pad at (x, y) to the side
+proc runs_on {name x y side} {
+  upvar vx1 vx1 vy1 vy1 vx2 vx2 vy2 vy2 own_m2 own_m2
+  foreach own $own_m2($name) {
+    lassign $own ox1 oy1 ox2 oy2
+    if {$oy1 < $y + $vy2 && $oy2 > $y + $vy1 && $ox1 <= $x + $vx2 && $ox2 >= $x + $vx1
+        && (($side > 0 && $ox2 > $x + $vx2) || ($side < 0 && $ox1 < $x + $vx1))} {
+      return 1
+    }
+  }
+  return 0
+}
+set corner_patches 0
+set corner_left 0
+for {set i 0} {$i < [llength $a0_vias]} {incr i} {
+  lassign [lindex $a0_vias $i] x y name
+  for {set j [expr {$i + 1}]} {$j < [llength $a0_vias]} {incr j} {
+    lassign [lindex $a0_vias $j] x2 y2 name2
+    set gap_x [expr {abs($x2 - $x) - $pad_width}]
+    set gap_y [expr {abs($y2 - $y) - $pad_height}]
+    if {$name eq $name2 || $gap_x <= 0 || $gap_y <= 0 || $gap_x >= $corner_spacing
+        || $gap_y >= $corner_spacing} {
+      continue
+    }
+    set shift [expr {abs($x2 - $x)}]
+    set side [expr {$x2 > $x ? 1 : -1}]
+    if {[runs_on $name $x $y $side] || [runs_on $name2 $x2 $y2 [expr {-$side}]]} {
+      continue
+    }
+    set room [track_room $x $y $name $side]
+    set room2 [track_room $x2 $y2 $name2 [expr {-$side}]]
+    if {max($room, $room2) - $shift < $end_gap} {
+      puts "a1 route: kept pin vias of [string map {\\ ""} $name] and [string map {\\ ""} $name2] meet\
+        corner to corner with no room to join them"
+      incr corner_left
+      continue
+    }
+    if {$room >= $room2} {
+      set patch [expr {$side > 0 ? [list $vx1 $vy1 [expr {$vx2 + $shift}] $vy2]
+        : [list [expr {$vx1 - $shift}] $vy1 $vx2 $vy2]}]
+      dict lappend via_operations $name [list path M2 ROUTED] [list point $x $y] [list rect {*}$patch]
+      lappend other_m2 [list [expr {$x + [lindex $patch 0]}] [expr {$y + $vy1}] \
+        [expr {$x + [lindex $patch 2]}] [expr {$y + $vy2}] $name]
+    } else {
+      set patch [expr {$side < 0 ? [list $vx1 $vy1 [expr {$vx2 + $shift}] $vy2]
+        : [list [expr {$vx1 - $shift}] $vy1 $vx2 $vy2]}]
+      dict lappend via_operations $name2 [list path M2 ROUTED] [list point $x2 $y2] [list rect {*}$patch]
+      lappend other_m2 [list [expr {$x2 + [lindex $patch 0]}] [expr {$y2 + $vy1}] \
+        [expr {$x2 + [lindex $patch 2]}] [expr {$y2 + $vy2}] $name2]
+    }
+    incr corner_patches
+  }
+}
+puts "a1 route: $corner_patches pairs of kept pin vias joined side by side, $corner_left left corner to corner"
+
+# The same corner between a kept pin via and a held M2 shape of another net,
+# such as a spare output's access stub: in run tile-a1-7 the rerouted tie
+# nets left five such corners at their kept vias. The pad is drawn on past
+# the held shape's near end, flush with its far end when that shape is
+# short, by one pad width otherwise.
+set held_corner_patches 0
+# Held M2 shapes in bins of 100 database units along y
+set held_bins [dict create]
+if {[info exists held_shapes(M2)]} {
+  foreach rect $held_shapes(M2) {
+    lassign $rect rx1 ry1 rx2 ry2
+    for {set bin [expr {$ry1 / 100}]} {$bin <= $ry2 / 100} {incr bin} {
+      dict lappend held_bins $bin $rect
+    }
+  }
+}
+foreach via $a0_vias {
+  lassign $via x y name
+  set px1 [expr {$x + $vx1}]
+  set px2 [expr {$x + $vx2}]
+  set py1 [expr {$y + $vy1}]
+  set py2 [expr {$y + $vy2}]
+  set near {}
+  for {set bin [expr {($py1 - $corner_spacing) / 100}]} {$bin <= ($py2 + $corner_spacing) / 100} {incr bin} {
+    if {[dict exists $held_bins $bin]} {
+      lappend near {*}[dict get $held_bins $bin]
+    }
+  }
+  foreach rect [lsort -unique $near] {
+    lassign $rect rx1 ry1 rx2 ry2 owner
+    if {$owner eq $name} {
+      continue
+    }
+    set gap_x [expr {max($rx1 - $px2, $px1 - $rx2)}]
+    set gap_y [expr {max($ry1 - $py2, $py1 - $ry2)}]
+    if {$gap_x <= 0 || $gap_y <= 0 || $gap_x >= $corner_spacing || $gap_y >= $corner_spacing} {
+      continue
+    }
+    set side [expr {$rx1 >= $px2 ? 1 : -1}]
+    # The corner is the pad's only where no M2 of its own net runs on from
+    # the pad towards the held shape
+    if {[runs_on $name $x $y $side]} {
+      continue
+    }
+    set length [expr {$rx2 - $rx1}]
+    set reach [expr {$length <= 2 * $pad_width ? $length : $pad_width}]
+    set shift [expr {$gap_x + $reach}]
+    if {[track_room $x $y $name $side] - $shift < $end_gap} {
+      puts "a1 route: kept pin via of [string map {\\ ""} $name] meets [string map {\\ ""} $owner]\
+        corner to corner with no room to join them"
+      incr corner_left
+      continue
+    }
+    set patch [expr {$side > 0 ? [list $vx1 $vy1 [expr {$vx2 + $shift}] $vy2]
+      : [list [expr {$vx1 - $shift}] $vy1 $vx2 $vy2]}]
+    dict lappend via_operations $name [list path M2 ROUTED] [list point $x $y] [list rect {*}$patch]
+    lappend other_m2 [list [expr {$x + [lindex $patch 0]}] $py1 [expr {$x + [lindex $patch 2]}] $py2 $name]
+    incr held_corner_patches
+  }
+}
+puts "a1 route: $held_corner_patches kept pin vias drawn on past a held shape's corner,\
+  $corner_left left corner to corner"
 
 # WIRES OUT
 set unrouted {}
