@@ -213,15 +213,16 @@ stood.
        ``check-spares-quad``, which fails on a copy with a spare flop moved
        behind a clock gate
 
-Release 1.1
+Release 1.2
 -----------
 
 Each case against what covered it in the release run: ``make signoff``
 from an empty build folder on a clean checkout at 25adbc8, with the quad
 taken again from its clock stage at 3ee2e30 (runs ``tile-route-12`` and
-``quad-route-15``), the A1 targets on those databases (``tile-a1-5`` and
-``quad-a1-3``), ``make model`` and the reference model's tests in CI. The
-bench's twelve runs are part of the bench check of every sign-off.
+``quad-route-15``), the A1 targets on those databases with the remapped
+partition patch (``tile-a1-8`` and ``quad-a1-5``), ``make model`` and the
+reference model's tests in CI. The bench's twelve runs are part of the
+bench check of every sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +255,10 @@ bench's twelve runs are part of the bench check of every sign-off.
      - passed
    * - R7
      - A1 sign-off of the partition, ``test_unicast_first_only_in_a1``
-     - open: the patch takes 25 spare gates and the A1 bench passes, but
-       A1 misses setup by 19.4 ps at SS (``signoff/pending``)
+     - passed in function and timing: the patch takes 30 spare gates, the
+       A1 bench passes, and A1 meets setup (+4.2 ps at SS, the patched
+       nets +11.6 ps) and hold; the A1 partition's sign-off is open on one
+       routing fault (``signoff/pending``)
    * - R8
      - ``+test=apb_reset``, ``+test=core_reset``
      - passed
@@ -284,7 +287,8 @@ bench's twelve runs are part of the bench check of every sign-off.
    * - S3
      - the A1 bench's ``crossing`` run, ``tests/test_wml_model_a1.py``,
        ``make model`` (``alloc_*_unicast_first``)
-     - passed in function; the A1 partition's timing is open as in R7
+     - passed in function and timing; the A1 partition's routing is open
+       as in R7
    * - S4
      - the ``spare_clocks`` rule of ``make check-spares-tile`` and
        ``make check-spares-quad``

@@ -76,57 +76,84 @@ pulse register has no reset and samples the write before the reset reaches
 Partition patch
 ---------------
 
-The taps are found by name in the placed database:
+The taps are found by name in the routed database:
 
-* ``u_router.u_allocator.reserve_clear[4:0]``. All of its loads (the
-  candidate gate of each input) move to the new ``reserve_pass`` nets.
+* ``u_router.u_allocator.reserve_clear[4:0]`` and the NAND2 that drives
+  each: ``reserve_clear = holder | ~reserved_needed`` is the NAND2 of the
+  ``holder`` register's QN (through its buffers) and the reservation term.
 * ``u_router.u_allocator.candidate[4:0]``, which now carries the A1
   candidacy. Every load but the OR of the arbiter's ``advance`` moves to the
   new ``request`` nets.
 * The QN of ``u_router.front_flit[257 i + 12]``, which is the inverted
-  multicast bit of input i's front entry (``front_mcast[i]``).
+  multicast bit of input i's front entry (``front_mcast[i]``), and A0's own
+  inverter of it where there is one (inputs 0, 2, 3 and 4).
 
-Input i looks for a unicast candidate among the other four inputs only,
-since its own head is no unicast when its mask applies. The five sets of
-four are built from five pairs in common.
+The reservation pass is made on the holder's side of the NAND2: its holder
+input moves to ``~holder & front_mcast``, so that the NAND2 itself gives
+``reserve_clear | ~front_mcast``, which is ``reserve_pass``. Its output net
+keeps A0's name ``reserve_clear`` and its loads. The late reservation term
+keeps its one gate, and the AND sits on the holder's side, which arrives
+about 100 ps earlier. Input i looks for a unicast candidate among the other
+four inputs only, since its own head is no unicast when its mask applies.
+The five sets of four are built from five pairs in common, and the NAND2 of
+input i's two pairs is high while a unicast candidate waits elsewhere.
 
 ===================  ===================  ======================================
 gates                cells                function
 ===================  ===================  ======================================
-5 ``reserve_pass``   AO22x1 as OR2        ``reserve_clear | ~front_mcast``
+4 ``holder``         INVx1                ``holder`` (inputs 0, 2, 3, 4)
+4 ``reserve_gate``   NOR2x1               ``~holder & front_mcast`` from
+                                          ``holder`` and the flop's QN
+1 ``multicast``      INVx1                ``front_mcast[1]`` (input 1 has no
+                                          inverter of its own in A0)
+1 ``reserve_gate``   AO22x1 as AND2       ``~holder & front_mcast`` (input 1)
 5 pairs              AOI22x1              low while head a or b is a unicast
                                           candidate (pairs 12, 34, 03, 14, 02)
-5 ``held_back``      AOI22x1 as AOI21     multicast head, with a unicast
-                                          candidate among the other four
+5 ``elsewhere``      NAND2x1              a unicast candidate among the other
+                                          four
 5 ``absent``         INVx1                no candidate
-5 ``request``        NOR2x1               ``~(held_back | absent)``
+5 ``request``        AOI22x1              ``~(absent | front_mcast &
+                                          elsewhere)``
 ===================  ===================  ======================================
 
-That is 25 gates of the 30 allowed, and no flop. The allocation path gains
-three levels after the candidate net (AOI22, AOI22, NOR2). Paths that start
-in the reservation term also pass the AO22 ahead of the candidate gate, so
-they gain four. The spares are taken from the arbiter back towards the
-candidate drivers, so each gate sits in the group nearest the gate that it
-drives. On the placed database all 25 come from the two allocator groups,
-``spare_25`` (51.3, 26.6 um) and ``spare_26`` (60.1, 26.1 um), and no gate
-reaches farther than 19.8 um (Manhattan) to the logic that it joins. The
-repairs after the clock tree and global routing change the arbiter's loads,
-so the later databases give the same groups with a few cells exchanged.
+That is 30 gates of the 30 allowed, and no flop. The allocation path gains
+three levels after the candidate net (AOI22, NAND2, AOI22), and the
+reservation term none ahead of it. Each multicast flop, an x1 that A0
+already loads with three to eight pins, gets three new pins: two pair gates
+and the reservation gate or inverter. The spares are taken from the arbiter
+back towards the candidate drivers, so each gate sits in the group nearest
+the gate that it drives; on ``tile-route-12`` they come from groups
+``spare_12``, ``spare_13``, ``spare_35``, ``spare_43`` and ``spare_44``,
+with no pin farther than 22.0 um (Manhattan) from the logic that it joins.
+The whole map is ``doc/wml_tile_spares.csv``.
 
-===========  ============================================  =========================
-group        used                                          left of those kinds
-===========  ============================================  =========================
-spare_25     2 AO22x1, 5 AOI22x1, 3 NOR2x1, 3 INVx1        1 AO22x1, 1 AOI22x1, no
-                                                           NOR2x1, 3 INVx1
-spare_26     3 AO22x1, 5 AOI22x1, 2 NOR2x1, 2 INVx1        no AO22x1, 1 AOI22x1,
-                                                           1 NOR2x1, 4 INVx1
-===========  ============================================  =========================
+The first mapping, used up to run ``tile-a1-5``, took 25 gates: an AO22 as
+OR2 on the output of each ``reserve_clear`` NAND2, the five pairs, an AOI22
+``held_back`` and a NOR2 ``request`` for each input, and the five
+inverters. It put the AO22 (about 50 ps) on the late reservation term, so
+paths from ``holder`` through the reservation term reached the input
+buffers' front clock-gate enables 19.4 ps late once routed, and it hung six
+new pins on each multicast flop, 11 pins of input 0's net then breaking the
+320 ps slew limit. Those paths cannot be sensitized (the OR passes a change
+of ``reserve_clear`` only while the head is a multicast, and a pair gate
+reads the candidate only while the head is a unicast), but the flow's
+constraints carry no false path, and the present mapping removes the gate
+from them instead. The patch script's estimate on ``tile-route-12``
+(extracted A0 less the estimated cost of the patch) read +58.5 ps for the
+present mapping. Variants read on the same database and dropped: the AND as
+an AO22 fed by a spare inverter of the multicast bit (-36.0 ps with the
+first mapping's masks, -9.1 ps with the present ones), the same fed by A0's
+inverters (-14.7 ps), and the NOR2 form with the first mapping's masks
+(-22.6 ps). The x1 multicast flops, loaded, reach an AND through an
+inverter too late, and the first masks read each flop three times.
 
-Two other mappings were tried on the same database and dropped. An OR made
-of INVx1 and NAND2x1 takes all 30 gates and ends at -9.3 ps, because the
-pairs of cells split between the groups. Pair gates duplicated per group
-(27 gates) end at -17.5 ps, because the groups run out of AOI22x1 and one
-pair then crosses between them with three loads.
+On the placed database before RTL freeze, the first mapping's 25 gates all
+came from the two allocator groups ``spare_25`` (51.3, 26.6 um) and
+``spare_26`` (60.1, 26.1 um). Two other mappings were tried there and
+dropped. An OR made of INVx1 and NAND2x1 takes all 30 gates and ends at
+-9.3 ps, because the pairs of cells split between the groups. Pair gates
+duplicated per group (27 gates) end at -17.5 ps, because the groups run out
+of AOI22x1 and one pair then crosses between them with three loads.
 
 
 Top patch
@@ -176,7 +203,7 @@ Spare cells used and left
 
 The counts per kind, placed in A0 and used by each change in A1, are
 written from the routed databases by ``make a1-spare-tables`` into
-``runs/a1_spares_wml_tile.rst`` (the partition: 25 of 822 spare gates used,
+``runs/a1_spares_wml_tile.rst`` (the partition: 30 of 822 spare gates used,
 no flop) and ``runs/a1_spares_wml_quad.rst`` (the top's own groups: 19 of
 442 gates and 6 of 21 flops). The spare-cell maps, every spare cell with its
 place, its clock and chain for flops, and its use in A1, are
@@ -260,13 +287,15 @@ What A0 must keep
   routing, clock tree built, placement parasitics) the reserve check reads
   215.6 ps at worst over the ten patch nets. On the routed and extracted
   databases it read 197.3 ps (``tile-route-9``), while the routed patch
-  cost 230 ps there (``tile-a1-2``), so the reserve is now 240 ps. A
-  written false path for the reservation OR into the pair gates is worth
-  18 to 32 ps.
-* The allocator groups must keep at least ten AOI22, five AO22 and five
-  each of NOR2 and INV between them. Today they give all their NOR2 but one
-  and all their AO22 but one.
-* Five gates of the 30 are left for a later fix.
+  cost 230 ps there (``tile-a1-2``), so the flow's repair now works to
+  240 ps. On ``tile-route-12`` it keeps 204.3 ps. The present mapping
+  (above) costs 186.6 ps routed and extracted there (``tile-a1-7``: 17.7 ps
+  left on the patched nets), within the plan's 190 ps, so ``make
+  check-a1-reserve-tile`` holds A0 to the plan's 190 ps again, and the
+  repair's 240 ps stays as margin, since changing it rebuilds A0.
+* The groups beside the allocator must keep at least ten AOI22, ten INV,
+  five NAND2, four NOR2 and one AO22 between them.
+* No gate of the 30 is left for a later fix of the partition.
 * The top needs no change.
 
 
@@ -317,6 +346,27 @@ spares and took the reservation ORs up to 34 um from their logic
 (``tile-a1-3``, -96.2 ps of setup). A0's groups therefore have two tie
 nets, which the inputs take in turn from west to east, so that A0's router
 keeps the vias of neighbouring inputs apart.
+
+A gate whose output stub's VIA12 and an input's tie VIA12 sit on one M2
+track with less than twice that 31 nm spacing between their pads (72 nm
+between the vias, on 11 INVx1 spares of the partition) is cramped: no wire
+end fits between the pads, so the router must reach each from outside the
+pair or from M3. In run ``tile-a1-6`` the router shorted such an
+inverter's input to its output, and the patch now passes over cramped
+gates.
+
+Where a kept pin via of a rerouted net meets another net's M2 corner to
+corner, closer than M2's 20 nm corner spacing, A0 had a wire of one of the
+two running on past the other, so that they ran side by side. The ECO
+router may end its wire at the pad instead, and the router's checker, which
+reads held wires as obstructions, misses the corner. The routing script
+then draws the pad on along its track, flush with a neighbouring kept pad
+or past the held shape's near end, where M2's 31 nm end-to-end spacing
+leaves room (runs ``quad-a1-3``: the tie nets ``spare_01_low`` and
+``spare_01_low_b``; ``tile-a1-7``: five tie nets beside other spares'
+access stubs). An access stub has one pin, so a round that released it
+routed nothing for it and its A0 wire came back beside the new ones; a
+fault at a stub now keeps its place clear in the next round instead.
 
 Placement, the clock tree and every layer below V1 stay unchanged, which the
 A1 sign-off configurations check with their ``[frozen]`` table on A0's final
@@ -439,4 +489,17 @@ What was run
   area faults on M2 and the V1 enclosure faults at stacked pin vias are
   gone at both levels, and the partition's timing is as in ``tile-a1-4``.
   The figures are in the runs' record of the closure runs.
+* The partition's patch remapped (30 gates, see "Partition patch") on
+  ``tile-route-12``: ``make a1-plan-tile`` passes its SAT proof, and the
+  copy with one ``request`` input moved to another input's ``elsewhere``
+  net fails ``request_masked``. The first routing (``tile-a1-6``) stopped
+  on a short at a cramped spare inverter. With cramped gates passed over,
+  ``tile-a1-7`` passed slack and electrical at sign-off (patched nets
+  +17.7 ps of setup at SS) and left 14 routing faults and 4 DRC faults;
+  the quad's A1 (``quad-a1-4``), with kept pin vias drawn on where two met
+  corner to corner, passed routing. ``tile-a1-8`` added the pads drawn on
+  past held shapes' corners and the held access stubs, and left one
+  routing fault between two A1 wires; the quad's A1 on it (``quad-a1-5``)
+  left one fault, a corner that the new step itself drew. The runs' record
+  of the A1 partition patch has the figures.
 * The SRAM views are typical only, so every slack here is an estimate.

@@ -57,6 +57,11 @@ quad-route-15    3ee2e30   wml_quad  GDS, sign-off   +9.5 (41)   0        +12.8 
 quad-a1-2        3ee2e30   wml_quad  A1 sign-off     +9.4 (42)   0        +12.8  n/a       7    25 spare cells on quad-route-15
 tile-a1-5        6bdcb8d   wml_tile  A1 sign-off     -19.4 (43)  -53.1    +3.3   n/a       15   25 spare gates on tile-route-12
 quad-a1-3        6bdcb8d   wml_quad  A1 sign-off     +9.4 (43)   0        +12.8  n/a       1    25 spare cells on quad-route-15
+tile-a1-6        (44)      wml_tile  A1 routing      n/a (44)    n/a      n/a    n/a       n/a  30 spare gates on tile-route-12
+tile-a1-7        (45)      wml_tile  A1 sign-off     +4.3 (45)   0        +3.2   n/a       14   30 spare gates on tile-route-12
+quad-a1-4        (45)      wml_quad  A1 sign-off     +9.4 (45)   0        +12.8  n/a       0    25 spare cells on quad-route-15
+tile-a1-8        c298a9c   wml_tile  A1 sign-off     +4.2 (46)   0        +3.2   n/a       1    30 spare gates on tile-route-12
+quad-a1-5        c298a9c   wml_quad  A1 sign-off     +9.4 (46)   0        +12.8  n/a       1    25 spare cells on quad-route-15
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -273,7 +278,7 @@ partition is not signed off) and the two ``tool:`` rows of A0; slack,
 equivalence, frozen, bench and mutants pass. The XOR below V1 is empty on
 43 layers.
 
-Records: `closure runs on the quad's clock leaves and revision A1 <closure_12.rst>`_, `closure runs from an empty build folder <closure_11.rst>`_, `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
+Records: `closure runs on the A1 partition patch <closure_14.rst>`_, `closure runs on the quad's clock leaves and revision A1 <closure_12.rst>`_, `closure runs from an empty build folder <closure_11.rst>`_, `closure runs with the AXI4 clock tree and the spare ties <closure_10.rst>`_, `closure runs with the late setup swaps, the quad's slew pass and A1 routing <closure_9.rst>`_, `closure runs with the A1 reserve and spare access <closure_8.rst>`_, `closure runs <closure_7.rst>`_, `first whole make signoff <full_pass_6.rst>`_, `quad on the signed-off partition <quad_route_5.rst>`_, `fifth routed partition run and the routed ECO <tile_route_5.rst>`_, `third routed partition run <tile_route_3.rst>`_, `quad on the
 routed partition <quad_route_3.rst>`_, `first routed quad run <quad_route_1.rst>`_, `first routed partition run <tile_route_1.rst>`_, `tile placement and the allocation path <tile_place.rst>`_,
 `quad placement <quad_place.rst>`_, `testbench, coverage and mutants
 <bench.rst>`_.
@@ -298,3 +303,40 @@ failing item listed: the partition on slack (-19.4 ps), electrical,
 routing (15 faults) and DRC (4); the quad on routing (1 fault), DRC (6),
 levels and the two ``tool:`` rows. No minimum area or V1 enclosure fault is
 left at either level. Record: runs/closure_13.rst.
+
+(44) ``make a1-tile`` with the partition's patch remapped (30 gates: the
+reservation pass on the holder's side of the ``reserve_clear`` NAND2, the
+mask as an AOI22 on a NAND2 of the pairs) on ``tile-route-12``. The patch
+script's estimate read +58.5 ps. The router's second round shorted
+``a1_absent_1`` to ``candidate[1]`` at a spare inverter whose input and
+output vias sit on one M2 track 72 nm apart, and the target stopped. Run
+from a working copy; the code is that of (45) without the cramped-spare
+rule.
+
+(45) ``make signoff-a1 SIGNOFF_FLAGS=--record`` with the remapped patch and
+cramped spares passed over, from a working copy: the partition's routing
+rounds 2 to 5 and all of the quad's drew kept pin vias on where two met
+corner to corner, a first form of the step that the commit after these
+runs holds, and ``signoff/pending`` still held the rows of
+``tile-a1-5``. Partition: slack and electrical pass (setup +4.3 ps, hold
++3.2 ps, the patched nets +17.7 ps and +35.6 ps), routing fails on 14
+faults and DRC on 4; sign-off FAIL, since the slack and electrical rows
+had nothing left to hold. Quad: routing passes (the tie-via corner of
+``quad-a1-3`` is joined), DRC 4 (the partition's, seen through its GDS),
+levels and the two ``tool:`` rows open; FAIL on the stale routing row.
+The XOR below V1 is empty on 42 and 43 layers. Record:
+runs/closure_14.rst.
+
+(46) The A1 targets at c298a9c on ``tile-route-12`` and ``quad-route-15``:
+the partition routed in a second build folder on the same A0 databases
+with the same code (five rounds, the flow's own check at 33, 16 and 14
+faults), its results copied into the release folder, then ``signoff run
+--record`` at each level, ``make xor-a1-tile xor-a1-quad
+a1-spare-tables`` and ``make handoff-a1``. Partition: SIGNOFF OPEN, 29
+checks pass, open only on routing (one corner between two A1 wires beside
+a kept tie via); setup +4.2 ps and hold +3.2 ps, the patched nets +11.6 ps
+and +35.6 ps, DRC and slew pass. Quad: SIGNOFF OPEN on routing and DRC at
+one corner that the new draw-on step made (net3354's pad against
+``_03971_``), levels and the two ``tool:`` rows; the patched nets +27.5 ps
+and +22.2 ps. The XOR below V1 is empty on 42 and 43 layers. Record:
+runs/closure_14.rst.

@@ -27,14 +27,14 @@ wml_quad_a1,core_area_um2,82108.7
 wml_quad_a1,die_area_um2,82108.7
 wml_quad_a1,excepted_endpoints,2560
 wml_quad_a1,exceptions,14
-wml_quad_a1,hold_slack_ns,0.012782
+wml_quad_a1,hold_slack_ns,0.012783
 wml_quad_a1,max_delays_ns,0.943
 wml_quad_a1,period_ns,0.943
 wml_quad_a1,power_mw,232.908
-wml_quad_a1,setup_slack_ns,0.009437
+wml_quad_a1,setup_slack_ns,0.009377
 wml_quad_a1,synth_cells,7293
 wml_quad_a1,timed_endpoints,23834
-wml_quad_a1,wire_length_um,267072
+wml_quad_a1,wire_length_um,267084
 wml_tile,bench_last_beat_to_bank_ready_cycles,12
 wml_tile,bench_multicast_wait_cycles,26
 wml_tile,bench_tile_flits_per_cycle,0.9945
@@ -63,11 +63,11 @@ wml_tile_a1,core_area_um2,15871.4
 wml_tile_a1,die_area_um2,16421.9
 wml_tile_a1,excepted_endpoints,2400
 wml_tile_a1,exceptions,6
-wml_tile_a1,hold_slack_ns,0.003295
+wml_tile_a1,hold_slack_ns,0.003193
 wml_tile_a1,max_delays_ns,0.943
 wml_tile_a1,period_ns,0.943
-wml_tile_a1,power_mw,38.5245
-wml_tile_a1,setup_slack_ns,-0.01941
+wml_tile_a1,power_mw,38.5246
+wml_tile_a1,setup_slack_ns,0.004227
 wml_tile_a1,synth_cells,16459
 wml_tile_a1,timed_endpoints,22394
-wml_tile_a1,wire_length_um,355901
+wml_tile_a1,wire_length_um,355968
