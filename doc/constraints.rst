@@ -177,10 +177,12 @@ Reset, coordinates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``rst_n`` comes from the top's reset register (``core_rst_n``), which also
-  drives the top's own core logic. The partition registers it once at its pin,
-  so it needs little of the cycle. We give it an input budget of 500 ps,
-  which leaves the top 480 ps after d for clock to output and a buffered route
-  of up to about 300 um.
+  drives the top's own core logic. The partition takes it straight to the
+  synchronous resets of its registers all over its outline, so inside the
+  partition it passes a buffer tree and the reset gate in front of each
+  register. We give it an input budget of 500 ps, which leaves the partition
+  T - U - 500 = 415 ps for these and the top 480 ps after d for clock to
+  output and a buffered route of up to about 300 um.
 * ``tile_x`` and ``tile_y`` come from the quad's straps and constants. They
   keep the 943 ps bound of a static input.
 * The scan ports take the block's half period plus 250 ps for the top's route

@@ -40,8 +40,9 @@ run with ``make model``, and the reference model's tests with
      - serious
      - A multicast head that is not granted takes the router's single
        reservation, and no other head is granted an output that it needs.
-       Its wait is bounded by the packets that hold its outputs, in A0 and
-       A1.
+       In A0 its wait is bounded by the packets that hold its outputs. In A1
+       unicast heads pass the reservation and go first, so the streams hold
+       the multicast back for as long as they run.
      - ``make model`` (allocation model, bounded wait),
        ``test_crossing_streams_bounded_wait`` and its A1 and no-reservation
        variants, ``+test=crossing``

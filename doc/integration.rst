@@ -145,8 +145,9 @@ Traffic rules
   at the descriptor's push. A push with another base is refused
   (``apb_pslverr``) while a stored descriptor still has reads to issue
   (interface specification, "Registers").
-* Full rate needs descriptors of at least 64 data flits and an AXI4 slave
-  that returns a burst's first beat within 125 cycles.
+* Full rate needs descriptors of at least 95 data flits, which cover the
+  9 ``pclk`` cycles (95.4 core cycles) of a push, and an AXI4 slave that
+  returns a burst's first beat within 125 cycles.
 * Links at the chiplet's edge must be tied off by the chiplet: inputs with
   ``valid`` 0, outputs with ``ready`` 1.
 

@@ -152,11 +152,13 @@ owns it.
   a cycle, no multicast head is picked in that cycle, the reserving head
   included. Reservations stay as above among multicast heads. Since the
   router grants one head a cycle, a unicast candidate on any output holds
-  every multicast head back in that cycle. A multicast head's wait is
-  therefore bounded only once no unicast head is a candidate at its router,
-  and unicast streams through the router, on its outputs or on others, can
-  hold it back for as long as they last. This is the priority that A1 asks
-  for.
+  every multicast head back in that cycle, also when its own outputs cannot
+  take a flit and it is not granted. A multicast head's wait is therefore
+  bounded only once no unicast head is a candidate at its router, and
+  unicast streams through the router, on its outputs or on others, can hold
+  it back for as long as they last. A unicast head that waits on a stalled
+  output holds the multicast heads back until that output moves, so outside
+  the deadlock rule A1 can deadlock where A0 does not.
 
 Flit and ``ready`` latency: a flit written into an input buffer at edge t can
 be in an output register at edge t+1 and in the next tile's input buffer at
@@ -171,10 +173,11 @@ Each tile holds 16 KB in two banks of 256 rows of 256 bits. Bank b uses two
 Each bank is either *loadable* or *ready*. Both banks are loadable after
 reset.
 
-* A head at the local output register is accepted only while its bank is
-  loadable and the done-report queue has room. Otherwise the local output
-  holds it, which stalls the packet (and, through the fork, every branch of
-  a multicast).
+* A head at the local output register is accepted only while, at the start
+  of the cycle, its bank is loadable and the done-report queue has room.
+  Otherwise the local output holds it, which stalls the packet (and, through
+  the fork, every branch of a multicast). A release sampled at edge t lets a
+  waiting head go at edge t+1.
 * Data flit k of the packet (k = 0 for the first) is written to row
   ``(offset + k) mod 256`` of the head's bank. The local output register
   drives the SRAM pins, so the row is written at the edge at which the flit
@@ -223,7 +226,9 @@ bits     field   meaning
 The done router sends a report by X-then-Y unicast to (src_x, src_y) and
 delivers it there on its local output. Each output takes one report a cycle,
 by round-robin over the inputs that request it, searching in compass order
-from the input after the one it granted last (local after reset). Reports
+from the input after the one it granted last (after reset the search starts
+at local). A report written into an input buffer at edge t can be in an
+output register at edge t+1, as for flits. Reports
 follow the turn rule of weight packets: a report that would turn back, or
 turn from Y into X, is dropped at the input. Reports from legal sources never
 do. Done links have their own
@@ -255,7 +260,10 @@ keeps it using the completion of each descriptor. Packets from one source
 never deadlock, and unicast packets alone never deadlock. Multicasts that
 stay inside their own quads may run together. A packet from another quad
 whose route rectangle meets such a quad waits until that quad's multicasts
-have completed.
+have completed. Under the rule, while a multicast is in flight, every
+packet at a router of its route rectangle comes from its own root over the
+same input. The A1 mask then never holds a multicast head back, so the rule
+also keeps revision A1 free of deadlock.
 
 The rule is stronger than the first plan's, which allowed any packets beside
 multicasts with disjoint rectangles. Under that rule the message model
@@ -355,9 +363,9 @@ offset   name          access  domain  fields
 0x008    PUSH          WO      core    a write pushes {DESC_HI, DESC_LO};
                                        reads 0
 0x00C    ADDR_BASE     RW      APB     [6:0] address bits 39 to 33
-0x010    STATUS        RO      core    [6:0] occupancy, [7] full, [8] idle,
-                                       [16] reserved in A0 (reads 0), in A1
-                                       the AXI4 error flag (W1C, see A1)
+0x010    STATUS        RO      core    [6:0] occupancy, [7] full (occupancy 64),
+                                       [8] idle, [16] reserved in A0 (reads 0),
+                                       in A1 the AXI4 error flag (W1C, see A1)
 0x014    COMPLETION    RO      core    [15:0] descriptors retired (wraps),
                                        [21:16] tag of the last retired,
                                        [22] its error
@@ -368,9 +376,10 @@ offset   name          access  domain  fields
 * Unused bits read 0. An access to any other offset completes with
   ``apb_pslverr`` and has no effect. A write to STATUS or COMPLETION has no
   effect in A0. ``apb_prdata`` is 0 on writes and on errors.
-* Accesses to registers other than PUSH complete with no wait state. A
-  transfer whose setup phase falls inside the APB reset gets one wait state
-  after the release.
+* Accesses to registers other than PUSH complete with no wait state, except
+  that one set up before the third ``pclk`` edge after ``presetn`` rises
+  completes at the fourth. A read returns the register as it stands at the
+  edge that ends its setup phase.
 * **Push.** A write to PUSH waits (``apb_pready`` low) until the core has
   stored or refused the descriptor. It completes with ``apb_pslverr`` and
   stores nothing when the queue holds 64 descriptors, when
@@ -402,7 +411,10 @@ offset   name          access  domain  fields
   write-one-to-clear meet in one ``pclk`` cycle, the set wins.
 * **Core-domain registers** (PUSH, STATUS, COMPLETION): an access while the
   core is in reset, as seen on the APB side, completes with ``apb_pslverr``
-  and has no effect. The APB side sees a core reset from ``rst_n`` falling
+  and has no effect. An access other than a PUSH write is refused when the
+  APB side sees the core reset at the edge that ends its setup phase, and a
+  waiting PUSH write at the first edge at which it sees it. The APB side
+  sees a core reset from ``rst_n`` falling
   until two ``pclk`` edges after it rises.
 
 STATUS bit 16 in revision A1
@@ -468,9 +480,10 @@ their descriptor retires.
 
 * The fetch engine takes descriptors in queue order. The byte address of data
   flit k is ``ADDR_BASE * 2^33 + DESC_LO * 32 + 32k``, modulo 2^40. The
-  engine splits the flits into INCR bursts that never cross a 4 KB boundary
-  (so at most 128 beats) and issues a burst only when the staging buffer has
-  room for all of its beats beside every earlier burst. ``axi_rready`` is 1
+  engine splits the flits into INCR bursts, each of which runs to the next
+  4 KB boundary or to the descriptor's last flit (so at most 128 beats), and
+  issues a burst only when the staging buffer has room for all of its beats
+  beside every earlier burst. ``axi_rready`` is 1
   whenever the core is out of reset.
 * ``axi_arvalid`` stays 1 with ``axi_araddr`` and ``axi_arlen`` unchanged until
   ``axi_arready``. Reads use one ID and return in order.
@@ -503,7 +516,11 @@ Sequim-WML plan, "Verification").
 
 From the cycle in which a flit is read from the staging buffer to the cycle
 in which it is written into the SRAM of the farthest tile of the quad
-(``u_tile_ne``) is 8 cycles without contention (limit 11).
+(``u_tile_ne``) is 8 cycles without contention (limit 11). At the ports,
+``u_tile_ne`` writes the last data flit of a quad multicast 11 cycles after
+the edge that takes its AXI4 beat, when the beats arrive back to back into
+an empty staging buffer and an idle mesh (10 when a gap between the beats
+has let the injector catch up).
 
 Completion
 ~~~~~~~~~~
@@ -546,13 +563,16 @@ partitions' ``ready`` outputs rise within four ``clk`` edges.
 
 **APB reset alone** (``presetn`` low, ``rst_n`` high):
 
-* The APB registers return to 0 and ``irq`` to 0. ``apb_pready`` is 0 from
-  ``presetn`` falling until two ``pclk`` edges after it rises, so a transfer
-  that starts in the first cycle after the reset waits and then completes
-  normally.
-* The core carries on: queued descriptors are fetched, delivered and retired.
-  Retirements during the APB reset are counted in COMPLETION; they do not set
-  IRQ_STATUS.
+* The APB master is reset with ``presetn``. The APB registers and ``irq``
+  return to 0 at the first ``pclk`` edge after ``presetn`` falls.
+  ``apb_pready`` is 0 from that edge until two ``pclk`` edges after
+  ``presetn`` rises, so a transfer that starts in the first cycle after the
+  reset waits and then completes normally.
+* ``pclk`` may stop while ``presetn`` is low. The core carries on either way,
+  and queued descriptors are fetched, delivered and retired. Retirements
+  during the APB reset are counted in COMPLETION and do not set IRQ_STATUS.
+  A retirement in the first 8 ``pclk`` cycles after ``presetn`` rises may or
+  may not set it.
 * The push handshake survives a reset of either side: no descriptor is
   pushed twice, and none is pushed without a completed PUSH transfer or by a
   transfer that was interrupted by the reset.

@@ -140,8 +140,9 @@ packet spends one cycle on its head, so a descriptor of 256 data flits
 delivers 256/257 = 0.996 data flits per cycle. Full rate also needs the
 following:
 
-* Descriptors of at least 64 data flits. A push takes three APB writes of two
-  ``pclk`` cycles each, 60 ns or 64 core cycles.
+* Descriptors of at least 95 data flits. A push writes DESC_LO and DESC_HI
+  in two ``pclk`` cycles each and PUSH in five, 90 ns or 95.4 core cycles in
+  all, and a packet of 95 data flits takes 96 cycles at each tile.
 * At least as many data flits per descriptor as masked tiles, because every
   report leaves through the root's one done output at one report per cycle.
 * An AXI4 read latency of at most 125 cycles (118 ns) from the address
@@ -174,12 +175,12 @@ FLIT_DEPTH 2, AXI4 latency 126 cycles           256/258 = 0.9922     0.9918
 ==============================================  ===================  =====================
 
 A multicast head that is not granted takes its router's single reservation,
-and no other head is then granted an output that it needs. Its wait is
+and no other head is then granted an output that it needs. In A0 its wait is
 therefore bounded by the longest packet that holds one of its outputs. With
 two unicast streams of 16-flit packets crossing ``u_tile_sw`` west to east
 and south to north, the model's quad multicast waits at most 16 cycles in
-both revisions, and without the reservation it is never granted in 5,000
-cycles.
+A0. Without the reservation, and in A1, where unicast heads pass it and go
+first, the multicast is never granted in 5,000 cycles.
 
 
 Memories

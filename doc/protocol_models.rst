@@ -189,9 +189,13 @@ follows. The RTL allocator agrees with each of them.
   registered ``ready`` is kept by letting a flit cross a link only into a
   buffer with a free entry before the event. Any cycle of the hardware is one
   of the orders that the model tries.
-* The message model grants any eligible head. Round robin and the A1 mask
-  on multicast picks only narrow this choice, and every state that has an
-  eligible head still grants one. A1 also lets a unicast head pass a
+* The message model grants any eligible head. Round robin only narrows this
+  choice, and every state that has an eligible head still grants one. The
+  A1 mask on multicast picks can do more. A unicast candidate whose outputs
+  cannot take a flit still holds back every multicast head of its router,
+  so the RTL's A1 may grant nothing in a state where the model grants a
+  multicast. The model's A1 runs therefore say nothing of the RTL's A1
+  liveness outside the deadlock rule. A1 also lets a unicast head pass a
   reservation, which widens the choice. The strip runs check both
   reservation rules, and the other mesh runs check the A0 rule only. A run
   by hand of the crossed multicast at depth 1 with A1 reservations reached
