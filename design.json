@@ -19,6 +19,7 @@
     "rtl/wml_regfile_128x64.sv",
     "rtl/wml_report_buffer.sv",
     "rtl/wml_reset_sync.sv",
+    "rtl/wml_reset_view.sv",
     "rtl/wml_round_robin.sv",
     "rtl/wml_route.sv",
     "rtl/wml_router.sv",

@@ -42,6 +42,7 @@
       "rtl/wml_quad.sv",
       "rtl/wml_regfile_128x64.sv",
       "rtl/wml_reset_sync.sv",
+      "rtl/wml_reset_view.sv",
       "rtl/wml_sram_64x28.sv",
       "rtl/wml_staging.sv",
       "rtl/wml_status_sender.sv",

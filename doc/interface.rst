@@ -383,11 +383,12 @@ offset   name          access  domain  fields
 * **Push.** A write to PUSH waits (``apb_pready`` low) until the core has
   stored or refused the descriptor. It completes with ``apb_pslverr`` and
   stores nothing when the queue holds 64 descriptors, when
-  ``offset + count + 1 > 256``, or when the core is in reset. An accepted
+  ``offset + count + 1 > 256``, or when the APB side sees the core reset
+  while it waits. An accepted
   descriptor is stored a few core cycles after the transfer's last cycle, so
   a transfer cut short by an APB reset stores nothing. A core reset that
-  starts in the transfer's last cycle, with ``apb_pready`` already high, does
-  not change the OKAY answer, and the descriptor is lost with the queue. The
+  the APB side first sees after ``apb_pready`` has risen does not change the
+  OKAY answer, and the descriptor is lost with the queue. The
   next PUSH waits until the previous handshake is idle (about three ``pclk``
   cycles).
 * **Address base.** Every PUSH carries the ADDR_BASE of its transfer to the
@@ -414,8 +415,9 @@ offset   name          access  domain  fields
   and has no effect. An access other than a PUSH write is refused when the
   APB side sees the core reset at the edge that ends its setup phase, and a
   waiting PUSH write at the first edge at which it sees it. The APB side
-  sees a core reset from ``rst_n`` falling
-  until two ``pclk`` edges after it rises.
+  sees a core reset at the ``pclk`` edges from the third after ``rst_n``
+  falls through the third after it rises. Either bound can come one edge
+  later when a synchronizer stage resolves late.
 
 STATUS bit 16 in revision A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -545,7 +547,10 @@ synchronous reset from the synchronizer. In the core domain a third register,
 cleared with the synchronizer, drives the reset to the top's logic and to
 the partitions. Every core register is cleared at the first ``clk`` edge
 after ``rst_n`` falls. After ``rst_n`` rises, the top's ``axi_rready`` and the
-partitions' ``ready`` outputs rise within four ``clk`` edges.
+partitions' ``ready`` outputs rise within four ``clk`` edges. The APB
+registers read the core reset as ``pclk`` data, through a register that
+``rst_n`` clears and a two-flop synchronizer, so their view of it asserts
+and releases at ``pclk`` edges ("Registers") and holds even a short pulse.
 
 **Core reset alone** (``rst_n`` low, ``presetn`` high):
 
@@ -557,8 +562,8 @@ partitions' ``ready`` outputs rise within four ``clk`` edges.
   is 0, every ``valid`` is 0, and ``axi_arvalid`` and ``axi_rready`` are 0.
   The neighbor quads and the AXI4 slave share ``rst_n``.
 * APB registers (DESC_LO, DESC_HI, ADDR_BASE, IRQ_ENABLE, IRQ_STATUS) keep
-  their values. A push in flight when the core reset starts completes with
-  ``apb_pslverr`` and is not stored. After the reset the APB side reloads
+  their values. A PUSH that is still waiting when the APB side sees the
+  core reset completes with ``apb_pslverr`` and is not stored. After the reset the APB side reloads
   STATUS and COMPLETION from the core without setting IRQ_STATUS.
 
 **APB reset alone** (``presetn`` low, ``rst_n`` high):

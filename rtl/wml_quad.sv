@@ -197,9 +197,11 @@ module wml_quad
     .rst_n(apb_rst_n)
   );
 
-  // The APB side's view of the core reset: it starts with rst_n falling and
-  // ends two pclk edges after rst_n rises, later than the core's own release.
-  wml_reset_sync u_core_reset_view (
+  // The APB registers read the core reset as pclk data, so its view asserts
+  // and releases at pclk edges. It is seen from the third pclk edge after
+  // rst_n falls through the third edge after rst_n rises, long after the
+  // core's own release.
+  wml_reset_view u_core_reset_view (
     .clk(pclk),
     .arst_n(rst_n),
     .test_mode(test_mode),

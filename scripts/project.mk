@@ -9,8 +9,8 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci function-tile function-quad model-test early-tile early-quad \
   check-floorplan-tile check-floorplan-quad model
 
-ci: model-test function-quad function-tile early-tile early-quad check-floorplan-tile \
-  xcheck scan-shift-tile
+ci: model-test check-reset-data function-quad function-tile early-tile early-quad \
+  check-floorplan-tile xcheck scan-shift-tile
 
 function-tile:
 	signoff run signoff/wml_tile.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_OUT)/function_tile
@@ -50,6 +50,29 @@ check-floorplan-tile: $(TILE)/placed.odb
 check-floorplan-quad: $(QUAD)/placed.odb
 	mkdir -p $(CI_OUT)
 	$(call check_floorplan,wml_quad,$(QUAD)/placed.odb)
+
+# RESETS READ AS DATA
+# The quad's RTL in both revisions, then a copy whose core reset view is a
+# reset synchronizer again, so that the APB registers take rst_n at any
+# moment: there the check must name them.
+RESET_DATA := $(CI_OUT)/reset_data
+RESET_DATA_ARGS := --reset rst_n:clk --reset presetn:pclk --blackbox wml_tile \
+  $(addprefix --lib $(KIT_LIB)/,fakeram7_64x28.lib fakeregfile_128x64.lib fakeram_256x128.lib)
+RESET_DATA_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-reset-data
+check-reset-data:
+	$(MAKE) a1-src
+	mkdir -p $(RESET_DATA)/damaged
+	python3 scripts/check_reset_data.py wml_quad $(RESET_DATA)/a0 $(RESET_DATA_FILES) $(RESET_DATA_ARGS)
+	python3 scripts/check_reset_data.py wml_quad $(RESET_DATA)/a1 $(addprefix $(ECO_A1_SRC)/,$(RESET_DATA_FILES)) \
+	  $(RESET_DATA_ARGS)
+	sed 's/^  wml_reset_view u_core_reset_view (/  wml_reset_sync u_core_reset_view (/' rtl/wml_quad.sv \
+	  > $(RESET_DATA)/damaged/wml_quad.sv
+	! python3 scripts/check_reset_data.py wml_quad $(RESET_DATA)/damaged \
+	  $(subst rtl/wml_quad.sv,$(RESET_DATA)/damaged/wml_quad.sv,$(RESET_DATA_FILES)) $(RESET_DATA_ARGS) \
+	  > $(RESET_DATA)/damaged.log
+	grep -E '^reset_data: apb_pready \(pclk\) reads rst_n|^FAIL' $(RESET_DATA)/damaged.log
 
 # Protocol models, outside CI; Debian's rumur is installed when missing
 model:

@@ -78,7 +78,7 @@ load_ff = 5
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, released by u_core_reset_sync (rst_n into clk), u_core_reset_view (rst_n into pclk) and u_apb_reset_sync (presetn into pclk)"
+reason = "asynchronous resets, released by u_core_reset_sync (rst_n into clk) and u_apb_reset_sync (presetn into pclk); u_core_reset_view holds rst_n on pclk and takes it through two more stages, so the APB registers read it asserted and released at pclk edges"
 
 [[crossing]]
 scheme = "synchroniser"
