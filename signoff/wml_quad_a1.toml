@@ -90,7 +90,7 @@ load_ff = 5
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, released by u_core_reset_sync (rst_n into clk), u_core_reset_view (rst_n into pclk) and u_apb_reset_sync (presetn into pclk)"
+reason = "asynchronous resets, released by u_core_reset_sync (rst_n into clk) and u_apb_reset_sync (presetn into pclk); u_core_reset_view holds rst_n on pclk and takes it through two more stages, so the APB registers read it asserted and released at pclk edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -147,7 +147,7 @@ reason = "registers are aligned 32-bit words of at most 28 bits"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_rresp", "axi_rlast"]
+names = ["axi_rresp[0]", "axi_rlast"]
 reason = "revision A1 reads only bit 1 of the response, for the error flag, and the fetch engine counts each burst's beats itself"
 
 # HAND-OFF VIEWS
