@@ -288,11 +288,11 @@ What A0 must keep
   215.6 ps at worst over the ten patch nets. On the routed and extracted
   databases it read 197.3 ps (``tile-route-9``), while the routed patch
   cost 230 ps there (``tile-a1-2``), so the flow's repair now works to
-  240 ps. On ``tile-route-12`` it keeps 204.3 ps. The present mapping
-  (above) costs 186.6 ps routed and extracted there (``tile-a1-7``: 17.7 ps
-  left on the patched nets), within the plan's 190 ps, so ``make
-  check-a1-reserve-tile`` holds A0 to the plan's 190 ps again, and the
-  repair's 240 ps stays as margin, since changing it rebuilds A0.
+  240 ps. On ``tile-route-12`` it keeps 204.3 ps, so ``make
+  check-a1-reserve-tile``, which holds A0 to the plan's 240 ps, fails
+  there, and the miss is an open item. The present mapping (above) costs
+  186.6 ps routed and extracted (``tile-a1-7``: 17.7 ps left on the
+  patched nets).
 * The groups beside the allocator must keep at least ten AOI22, ten INV,
   five NAND2, four NOR2 and one AO22 between them.
 * No gate of the 30 is left for a later fix of the partition.

@@ -65,12 +65,9 @@ puts [format "a1_reserve: %s, clock tree %s, %s" $database \
 # SLACK THROUGH THE PATCH NETS
 # Revision A1 puts three or four levels of x1 spare cells on these nets, so
 # every path through them keeps the plan's reserve of setup slack in A0:
-# 190 ps at SS (Sequim-WML plan, "Respin A1"). The flow's repair works to
-# respin_reserve_ps (240 ps), set when an earlier mapping of the patch cost
-# 230 ps routed; the present mapping costs 186.6 ps routed and extracted
-# (204.3 ps of reserve in tile-route-12, 17.7 ps left on the patched nets
-# in tile-a1-7), within the plan's figure.
-set reserve_required_ps 190
+# 240 ps at SS (Sequim-WML plan, "Revision A1"), the bound that the flow's
+# repair works to (respin_reserve_ps).
+set reserve_required_ps 240
 set nets [get_nets -quiet $respin_patch_nets]
 if {[llength $nets] != $respin_patch_net_count} {
   fail "[llength $nets] nets match $respin_patch_nets, expected $respin_patch_net_count"
