@@ -196,9 +196,10 @@ stood.
      - blocks A1
      - In A1 a unicast head ignores reservations, and no multicast head is
        exempt from the mask. A0 keeps the reservation term as a net of its
-       own so that the change stays at 25 spare gates, and keeps 240 ps of
-       setup slack on the paths it reaches (190 ps until run
-       ``tile-a1-2`` measured the routed patch at 230 ps).
+       own so that the change stays at 25 spare gates, and is to keep
+       240 ps of setup slack on the paths it reaches (190 ps until run
+       ``tile-a1-2`` measured the routed patch at 230 ps). It keeps
+       204.3 ps (``tile-route-12``), an open item.
      - the A1 bench's ``crossing`` run, ``tests/test_wml_model_a1.py``, the
        allocation model's ``unicast_first`` runs, the proof of ``make
        a1-plan``

@@ -578,8 +578,8 @@ level                  die                     core
 The A1 patch was counted at gate level against the A0 netlist before
 freeze (the Sequim-WML revision A1 note): 25 spare gates in the partition,
 and 12 gates with 6 flops in the top, each within the 30 allowed.
-The setup reserve that A0 keeps for the partition's patch is open (the
-table of runs, ``tile-route-5``).
+The setup reserve that A0 keeps for the partition's patch is open: 204.3 ps
+against 240 ps (``tile-route-12``).
 
 
 Verification
