@@ -282,8 +282,10 @@ module wml_quad_tb;
                      in_ready, done_in_ready, axi_rready));
   endfunction
 
+  // In test mode the APB reset skips its synchronizer, so the check ends one edge after the
+  // release.
   always @(posedge pclk) begin
-    if (reset_applied && (!apb_history[0] || !apb_history[1])) begin
+    if (reset_applied && (!apb_history[0] || (!apb_history[1] && !test_mode))) begin
       if (apb_pready && !pready_reported) begin
         pready_reported = 1;
         fail("apb_pready high in APB reset or in the two pclk edges after it");
@@ -1597,6 +1599,111 @@ module wml_quad_tb;
                      offset[0] + delay[0]));
   endtask
 
+  // RUN: TEST MODE
+  // With test_mode set, the two reset synchronizers and the pclk view of the core reset pass
+  // rst_n and presetn straight through. Each check below reaches the opposite answer when its
+  // path still goes through the synchronizer stages.
+  function automatic bit ready_outputs_open();
+    logic [7:0] in_ready;
+    logic [7:0] done_in_ready;
+    in_ready = {link_w1_in_ready, link_w0_in_ready, link_e1_in_ready, link_e0_in_ready,
+                link_s1_in_ready, link_s0_in_ready, link_n1_in_ready, link_n0_in_ready};
+    done_in_ready = {link_w1_done_in_ready, link_w0_done_in_ready, link_e1_done_in_ready,
+                     link_e0_done_in_ready, link_s1_done_in_ready, link_s0_done_in_ready,
+                     link_n1_done_in_ready, link_n0_done_in_ready};
+    return &in_ready && &done_in_ready && axi_rready;
+  endfunction
+
+  task automatic run_test_mode();
+    logic [31:0] data;
+    bit slverr;
+    bit aborted;
+    realtime release_time;
+    int completion_edge;
+    wml_tb_pkg::quad_x = 1;
+    wml_tb_pkg::quad_y = 1;
+    power_up();
+    test_mode = 1'b1;
+    pclk_cycles(2);
+
+    // core reset pulse across the end of a setup phase
+    // rst_n falls one to two ns before the edge that ends the STATUS read's setup phase and
+    // rises about one ns after it. Through the synchronizer the APB side would first see the
+    // pulse two edges later, after the read has completed OKAY.
+    @(posedge pclk);
+    #1;
+    fork
+      apb_access(0, REG_STATUS, 0, data, slverr, aborted);
+      begin
+        #(PCLK_PERIOD_NS - 3.0);
+        @(negedge clk);
+        core_reset_start();
+        @(posedge pclk);
+        core_reset_end();
+      end
+    join
+    if (!slverr || aborted)
+      fail("STATUS read set up across a core reset pulse in test mode completed without pslverr");
+
+    // The next read ends its setup phase at the third edge after rst_n fell, where the
+    // synchronized view would still hold the pulse.
+    apb_access(0, REG_STATUS, 0, data, slverr, aborted);
+    if (slverr || aborted)
+      fail("STATUS read after a core reset pulse in test mode completed with pslverr");
+    else
+      check_status(data);
+    repeat (20) @(posedge clk);
+
+    // longer core reset, released clear of both clocks
+    @(negedge clk);
+    core_reset_start();
+    pclk_cycles(3);
+    #1;
+    core_reset_end();
+    fork
+      begin
+        apb_access(0, REG_STATUS, 0, data, slverr, aborted);
+        if (slverr || aborted)
+          fail("STATUS read in the first cycle after a core reset in test mode: pslverr");
+        else
+          check_status(data);
+      end
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        if (!ready_outputs_open())
+          fail("ready outputs still low three clk edges after a core reset in test mode");
+      end
+    join
+
+    // APB reset pulse, then a read set up in the first cycle after it
+    apb_write(REG_DESC_LO, 32'h0ABC_DEF5);
+    @(negedge pclk);
+    apb_reset_start();
+    pclk_cycles(2);
+    apb_reset_end();
+    release_time = $realtime;
+    apb_access(0, REG_DESC_LO, 0, data, slverr, aborted);
+    completion_edge = int'($ceil(($realtime - release_time) / PCLK_PERIOD_NS));
+    $display("test mode: first read after the APB reset completed at pclk edge %0d",
+             completion_edge);
+    if (slverr || aborted || data != 0)
+      fail($sformatf("DESC_LO read after an APB reset in test mode: %h, pslverr %0d, aborted %0d",
+                     data, slverr, aborted));
+    if (completion_edge >= 4)
+      fail($sformatf("first read after an APB reset in test mode completed at pclk edge %0d",
+                     completion_edge));
+
+    // normal mode again
+    // The port checks read test_mode at pclk edges, so it changes clear of them.
+    pclk_cycles(2);
+    #1;
+    test_mode = 1'b0;
+    pclk_cycles(4);
+    read_status(data);
+    expect_register(REG_DESC_LO, 0);
+  endtask
+
   // RUN: APB RESET
   task automatic run_apb_reset();
     bit stored;
@@ -2413,6 +2520,7 @@ module wml_quad_tb;
       "bank_hold": run_bank_hold();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "test_mode": run_test_mode();
       "axi_errors": run_axi_errors();
       "limits": run_limits();
       "queue_full": run_queue_full();
