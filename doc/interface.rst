@@ -446,8 +446,11 @@ error beat         set at the edge that takes the beat   1 in transfers set up f
 clearing write     cleared at every edge from the third  0 in transfers set up from W + 2, the
                    after W through the second after      old value in those set up from W and
                    W + 1                                 W + 1
-core reset alone   cleared at the first edge after       ``apb_pslverr`` while the APB side
-                   ``rst_n`` falls                       sees the core reset, then 0
+core reset alone   cleared at the first edge after       the old value in transfers whose
+                   ``rst_n`` falls                       setup phase ends before the APB side
+                                                         sees the core reset,
+                                                         ``apb_pslverr`` while it sees it,
+                                                         then 0
 APB reset alone    kept, and still set by error beats    0 in transfers set up before the
                                                          fourth edge after ``presetn`` rises,
                                                          then the flag

@@ -1,6 +1,6 @@
 --- a/tb/wml_quad_tb.sv
 +++ b/tb/wml_quad_tb.sv
-@@ -637,7 +637,7 @@
+@@ -639,7 +639,7 @@
    function automatic void check_status(logic [31:0] status);
      int occupancy;
      occupancy = int'(status[6:0]);
@@ -9,7 +9,7 @@
        fail($sformatf("STATUS %h has reserved or unused bits set", status));
      if (occupancy > QUEUE_DEPTH)
        fail($sformatf("STATUS occupancy %0d over the queue depth", occupancy));
-@@ -722,6 +722,58 @@
+@@ -724,6 +724,59 @@
        fail($sformatf("irq %0d with IRQ_STATUS %0d and IRQ_ENABLE %0d", irq, pending, irq_enabled));
    endtask
  
@@ -19,6 +19,7 @@
 +  localparam int FLAG_CLEAR_PCLK_EDGES = 2;     // clearing write: transfers set up read 0
 +  localparam int FLAG_KEEP_CLK_EDGES = 2;       // the clear's next pclk edge: error beats stay
 +  localparam int FLAG_APB_RESET_PCLK_EDGES = 4; // presetn rising: transfers set up read the flag
++  localparam int CORE_RESET_SEEN_PCLK_EDGES = 3; // rst_n falling or rising: the APB side's view
 +
 +  longint pclk_count = 0;
 +  longint error_beat_cycle = -1;          // clk edge that took the last error beat
@@ -68,7 +69,7 @@
    // RESETS
    task automatic core_reset_start();
      rst_n = 1'b0;
-@@ -1018,6 +1070,8 @@
+@@ -1020,6 +1073,8 @@
      longint worst;
      int stagger [3] = '{1, 9, 20};
      int others [$];
@@ -77,7 +78,7 @@
      localparam int STREAM_PACKETS = 40;
      localparam int STREAM_FLITS = 32;
      localparam int MULTICAST_FLITS = 64;
-@@ -1065,8 +1119,9 @@
+@@ -1067,8 +1122,9 @@
      rule_waiver = "";
      $display("FIGURE multicast_wait_cycles %0d", worst);
  
@@ -89,7 +90,7 @@
        fail($sformatf("multicast waited %0d cycles behind crossing unicast streams", worst));
  
      // Pick order at every tile, held from each side in turn, with every other side waiting,
-@@ -1100,12 +1155,13 @@
+@@ -1102,12 +1158,13 @@
                   '{0, 1, 2, 2}, "reservation");
        bank_order(tile, '{PORT_NORTH, PORT_SOUTH, PORT_EAST, PORT_WEST}, '{0, 1, 1, 1},
                   '{0, 1, 2, 2}, "reservation");
@@ -105,7 +106,7 @@
                 "reservation");
  
      // A unicast head against the root's reserving multicast, on the output that holds the
-@@ -1113,15 +1169,232 @@
+@@ -1115,15 +1172,232 @@
      rule_waiver = "unicast against a reserving multicast";
      root_priority(1);
      root_priority(0);
@@ -340,7 +341,7 @@
    task automatic root_priority(input bit on_lock);
      packet_t long_packet;
      packet_t unicast;
-@@ -1163,10 +1436,10 @@
+@@ -1165,10 +1439,10 @@
      source_hold[long_link] = 1;
  
      // multicast to the root and its east or north neighbor
@@ -353,7 +354,7 @@
      while (fetch_end_cycle[multicast_id % MAX_PACKETS] < 0)
        @(posedge clk);
      repeat (30) @(posedge clk);
-@@ -1184,9 +1457,9 @@
+@@ -1186,9 +1460,9 @@
      $display("root bank 0 first took %0s on the %0s output",
               (first_word == unicast_word) ? "the unicast"
               : (first_word == multicast_word) ? "the multicast" : "neither packet", output_name);
@@ -366,36 +367,62 @@
    endtask
  
    // Outer link on one side of a tile's row or column, and the tile just beyond it
-@@ -1451,6 +1724,41 @@
+@@ -1453,6 +1727,67 @@
        for (int leave = PORT_NORTH; leave <= PORT_WEST; leave++)
          report_after_reset(tile, leave);
      end
 +    flag_core_reset();
 +  endtask
 +
-+  // The flag is core state, so a core reset alone clears it. A read in the first cycle after
-+  // the release still finds the core in reset on the APB side.
++  // The flag is core state, so a core reset alone clears it. Reads set up from the first edge
++  // after the release run back to back across the window in which the APB side sees the reset.
 +  task automatic flag_core_reset();
 +    logic [31:0] data;
 +    bit slverr;
 +    bit aborted;
++    longint fall_count;
++    longint rise_count;
++    longint setup_end;
 +    error_fetch(0);
 +    drain("error beat before the core reset");
 +    expect_flag(1, "after an error beat");
 +
-+    // reset while error beats arrive
-+    error_fetch(0, 64);
-+    wait_error_beat();
-+    repeat (5) @(posedge clk);
-+    @(negedge clk);
-+    core_reset_start();
-+    repeat (4) @(posedge clk);
-+    core_reset_end();
-+    apb_access(0, REG_STATUS, 0, data, slverr, aborted);
-+    $display("STATUS read in the first pclk cycle after the core reset: %0s",
-+             slverr ? "pslverr" : $sformatf("%h", data));
-+    if (!slverr && data[16])
-+      fail("STATUS bit 16 set in the first read after the core reset");
++    // reset while error beats arrive, as a pulse of four clk cycles and then of three pclk
++    // cycles
++    for (int width = 0; width < 2; width++) begin
++      error_fetch(0, 64);
++      wait_error_beat();
++      repeat (5) @(posedge clk);
++      @(negedge clk);
++      core_reset_start();
++      fall_count = pclk_count;
++      if (width == 0)
++        repeat (4) @(posedge clk);
++      else
++        pclk_cycles(3);
++      core_reset_end();
++      rise_count = pclk_count;
++      @(posedge pclk);
++      #1;
++      for (int i = 0; i < 5; i++) begin
++        setup_end = pclk_count + 1;
++        apb_access(0, REG_STATUS, 0, data, slverr, aborted);
++        $display("STATUS read ending its setup phase at pclk edge %0d after rst_n falls: %0s",
++                 setup_end - fall_count, slverr ? "pslverr" : $sformatf("%h", data));
++        if (setup_end - fall_count < CORE_RESET_SEEN_PCLK_EDGES) begin
++          if (slverr || aborted || !data[16])
++            fail("STATUS read before the APB side sees the core reset lost the old flag");
++        end else if (setup_end - rise_count <= CORE_RESET_SEEN_PCLK_EDGES) begin
++          if (!slverr)
++            fail("STATUS read while the APB side sees the core reset completed without pslverr");
++        end else if (slverr || aborted || data[16]) begin
++          fail("STATUS bit 16 set, or the read refused, after the APB side saw the core reset");
++        end
++        #1;
++      end
++      if (width == 0)
++        drain("first core reset of the flag");
++    end
 +    pclk_cycles(4);
 +    expect_flag(0, "after the core reset");
 +
@@ -408,7 +435,7 @@
    endtask
  
    // FIRST ARBITRATION AFTER A CORE RESET
-@@ -1684,6 +1992,99 @@
+@@ -1791,6 +2126,99 @@
      check_interrupt(1);
      apb_write(REG_IRQ_STATUS, 1);
      check_interrupt(0);
@@ -508,7 +535,7 @@
    endtask
  
    // RUN: AXI ERRORS AND ADDRESSES
-@@ -1728,8 +2129,17 @@
+@@ -1835,8 +2263,17 @@
      push(descriptor(28'h0000004, 8, 1, 8, 5, 1));
      drain("last window");
      read_status(status);
@@ -527,7 +554,7 @@
  
      // a report of error from a tile outside the quad
      set_addr_base(7'h00);
-@@ -1756,6 +2166,135 @@
+@@ -1863,6 +2300,135 @@
                       later));
      push(descriptor(28'h0900200, 10, 1, 0, 3, 3));
      drain("after stray reports");
@@ -663,7 +690,6 @@
    endtask
  
    // RUN: LIMITS
-Only in b/tb: wml_quad_tb.sv.orig
 --- a/tb/wml_tb_neighbor.sv
 +++ b/tb/wml_tb_neighbor.sv
 @@ -98,6 +98,9 @@
