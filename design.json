@@ -76,7 +76,6 @@
       "+test=bank_hold",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=test_mode",
       "+test=axi_errors",
       "+test=limits",
       "+test=queue_full",

@@ -215,6 +215,38 @@ stood.
        ``check-spares-quad``, which fails on a copy with a spare flop moved
        behind a clock gate
 
+Later case
+----------
+
+A case found in the laid-out design, after RTL freeze, worked through the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A STATUS read is set up from ``pclk`` edge P while traffic runs, and
+       ``rst_n`` falls a few picoseconds before edge P + 1. The APB side's
+       view of the core reset came from a reset synchronizer that ``rst_n``
+       cleared at once, and the answer flops took it as data, so
+       ``apb_pslverr`` could take 0 while some ``apb_prdata`` bits took 0
+       and the rest the copy. The same held for a waiting PUSH (answered
+       OKAY and lost) and for ``irq`` against IRQ_STATUS.
+     - serious
+     - The view is a flop that ``rst_n`` clears and a two-flop
+       synchronizer on ``pclk``, so the APB registers see the core reset
+       at ``pclk`` edges, from the third after ``rst_n`` falls through the
+       third after it rises. The specification gives that window.
+     - ``make check-reset-data`` (CI), which fails on a copy with the old
+       view; ``+test=core_reset`` and the A1 bench's STATUS[16] reads
+       across a core reset
+
 Release 1.2
 -----------
 

@@ -1599,7 +1599,7 @@ module wml_quad_tb;
                      offset[0] + delay[0]));
   endtask
 
-  // RUN: TEST MODE
+  // RESETS IN TEST MODE
   // With test_mode set, the two reset synchronizers and the pclk view of the core reset pass
   // rst_n and presetn straight through. Each check below reaches the opposite answer when its
   // path still goes through the synchronizer stages.
@@ -1614,7 +1614,7 @@ module wml_quad_tb;
     return &in_ready && &done_in_ready && axi_rready;
   endfunction
 
-  task automatic run_test_mode();
+  task automatic test_mode_resets();
     logic [31:0] data;
     bit slverr;
     bit aborted;
@@ -1709,6 +1709,7 @@ module wml_quad_tb;
     bit stored;
     int waited;
     logic [31:0] data;
+    test_mode_resets();
     wml_tb_pkg::quad_x = 2;
     wml_tb_pkg::quad_y = 2;
     sink_stall_percent = 10;
@@ -2520,7 +2521,6 @@ module wml_quad_tb;
       "bank_hold": run_bank_hold();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
-      "test_mode": run_test_mode();
       "axi_errors": run_axi_errors();
       "limits": run_limits();
       "queue_full": run_queue_full();
