@@ -1623,7 +1623,19 @@ module wml_quad_tb;
     wml_tb_pkg::quad_x = 1;
     wml_tb_pkg::quad_y = 1;
     power_up();
+
+    // test_mode is static in use, so it changes only while both resets are asserted. The port
+    // checks read the resets at clk edges and test_mode at pclk edges, so each changes clear of
+    // them.
+    @(negedge clk);
+    core_reset_start();
+    apb_reset_start();
+    pclk_cycles(2);
+    #1;
     test_mode = 1'b1;
+    pclk_cycles(2);
+    apb_reset_end();
+    core_reset_end();
     pclk_cycles(2);
 
     // core reset pulse across the end of a setup phase
@@ -1694,11 +1706,16 @@ module wml_quad_tb;
       fail($sformatf("first read after an APB reset in test mode completed at pclk edge %0d",
                      completion_edge));
 
-    // normal mode again
-    // The port checks read test_mode at pclk edges, so it changes clear of them.
+    // normal mode again, under both resets
+    @(negedge clk);
+    core_reset_start();
+    apb_reset_start();
     pclk_cycles(2);
     #1;
     test_mode = 1'b0;
+    pclk_cycles(2);
+    apb_reset_end();
+    core_reset_end();
     pclk_cycles(4);
     read_status(data);
     expect_register(REG_DESC_LO, 0);
