@@ -247,16 +247,16 @@ same way.
        view; ``+test=core_reset`` and the A1 bench's STATUS[16] reads
        across a core reset
 
-Release 1.2
+Release 1.3
 -----------
 
-Each case against what covered it in the release run: ``make signoff``
-from an empty build folder on a clean checkout at 25adbc8, with the quad
-taken again from its clock stage at 3ee2e30 (runs ``tile-route-12`` and
-``quad-route-15``), the A1 targets on those databases with the remapped
-partition patch (``tile-a1-8`` and ``quad-a1-5``), ``make model`` and the
-reference model's tests in CI. The bench's twelve runs are part of the
-bench check of every sign-off.
+Each case against what covered it in the release runs: the partition and
+the quad built from an empty build folder at ecf310d and 1ffd85f (runs
+``tile-route-13`` and ``quad-route-16``), A1 on those databases
+(``tile-a1-9`` and ``quad-a1-6``), a whole ``signoff run`` at each level,
+the project's own scripts, ``make model`` and the reference model's tests
+in CI. The bench's twelve runs are part of the bench check of every
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ bench check of every sign-off.
    * - R4
      - setup and hold of both sign-offs, ``make flat-timing``
      - passed: both sign-offs pass setup and hold, and the flat analysis
-       passes both modes at SS and FF (worst hold +6.7 ps at FF)
+       passes both modes at SS and FF (worst hold +7.3 ps at FF)
    * - R5
      - ``+test=workload`` (``tile_flits_per_cycle`` 0.9945),
        ``test_sustained_multicast_rate``
@@ -298,8 +298,9 @@ bench check of every sign-off.
      - passed
    * - R9
      - ``+test=axi_errors`` on the A1 RTL, the spare-cell map
-     - passed: the A1 bench in both A1 sign-offs; the quad's patch takes
-       six spare flops, three on each domain
+     - passed in function: the A1 bench in both A1 sign-offs; the quad's
+       patch takes six spare flops, three on each domain. The quad's A1
+       misses setup by 4.6 ps from ``axi_rresp[1]`` into the flag's register
    * - R10
      - ``+test=workload``, ``test_depth_one_runs_at_half_rate``
      - passed
@@ -309,7 +310,7 @@ bench check of every sign-off.
    * - R12
      - the floorplan check in CI, the quad's clock check
      - passed: the floorplan check in CI, and the quad's clock check
-       (clock slew 18.8 ps at TT)
+       (clock slew 21.6 ps at TT)
    * - S1
      - ``make model`` (``mesh_strip_disjoint`` deadlocks,
        ``mesh_strip_exclusive`` passes), the bench's rule check
@@ -321,10 +322,16 @@ bench check of every sign-off.
    * - S3
      - the A1 bench's ``crossing`` run, ``tests/test_wml_model_a1.py``,
        ``make model`` (``alloc_*_unicast_first``)
-     - passed in function and timing; the A1 partition's routing is open
-       as in R7
+     - passed in function; the A1 partition's routing is open as in R7,
+       and A0 keeps 204.3 ps of the 240 ps reserve, so ``make
+       check-a1-reserve-tile`` fails
    * - S4
      - the ``spare_clocks`` rule of ``make check-spares-tile`` and
        ``make check-spares-quad``
      - passed: 90 and 21 spare flops on ungated leaves, and each check
        fails on its damaged copy
+   * - L1
+     - ``make check-reset-data`` in CI, ``+test=core_reset``, the A1
+       bench's STATUS[16] reads across a core reset
+     - passed: 93 and 99 registers checked in A0 and A1, and the check
+       names 13 registers on the copy with the old view

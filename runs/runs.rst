@@ -62,6 +62,10 @@ tile-a1-7        (45)      wml_tile  A1 sign-off     +4.3 (45)   0        +3.2  
 quad-a1-4        (45)      wml_quad  A1 sign-off     +9.4 (45)   0        +12.8  n/a       0    25 spare cells on quad-route-15
 tile-a1-8        c298a9c   wml_tile  A1 sign-off     +4.2 (46)   0        +3.2   n/a       1    30 spare gates on tile-route-12
 quad-a1-5        c298a9c   wml_quad  A1 sign-off     +9.4 (46)   0        +12.8  n/a       1    25 spare cells on quad-route-15
+tile-route-13    ecf310d   wml_tile  GDS, sign-off   +5.6 (47)   0        +3.3   0         0    4,036 um2 cells, 128.3 x 128.0 um
+quad-route-16    1ffd85f   wml_quad  GDS, sign-off   +6.2 (48)   0        +8.0   0         0    1,550 um2 cells, 266.8 x 307.8 um
+tile-a1-9        1ffd85f   wml_tile  A1 sign-off     +4.2 (49)   0        +3.2   n/a       1    30 spare gates on tile-route-13
+quad-a1-6        1ffd85f   wml_quad  A1 sign-off     -4.6 (50)   -4.6     +8.0   n/a       0    25 spare cells on quad-route-16
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -340,3 +344,29 @@ one corner that the new draw-on step made (net3354's pad against
 ``_03971_``), levels and the two ``tool:`` rows; the patched nets +27.5 ps
 and +22.2 ps. The XOR below V1 is empty on 42 and 43 layers. Record:
 runs/closure_14.rst.
+
+(47) ``make final-tile gds-tile pin-order-tile`` from an empty build
+folder at ecf310d, whose partition inputs are those of ``tile-route-12``:
+every figure repeats that run (setup +5.551 ps at SS, hold +3.296 ps at
+FF, A1 reserve 204.3 ps). SIGNOFF PASS, 29 checks, run again at 8ded63b
+with the final testbench. Record: runs/closure_15.rst.
+
+(48) ``make final-quad`` on ``tile-route-13``'s final views at 1ffd85f,
+from synthesis, with the core reset view that asserts and releases at
+``pclk`` edges: setup +2.4, +12.0, -4.1 and +6.2 ps after the clock,
+global-route, detailed-route and final stages, no overflow and no
+routing fault. Sign-off at 8ded63b: SIGNOFF OPEN, 27 checks pass, open only on the two ``tool:`` rows (setup +6.2 ps at SS, hold +8.0 ps at FF, clock slew 21.6 ps at TT). A first whole run,
+started while the partition's sign-off ran again, failed levels alone,
+since the partition's report was not there yet. Record: runs/closure_15.rst.
+
+(49) ``make a1-tile a1-spare-map-tile`` on ``tile-route-13``: repeats
+``tile-a1-8`` (the flow's own check at 33, 16 and 14 faults, the patched
+nets +11.6 ps and +35.6 ps). SIGNOFF OPEN, 29 checks pass, open only on
+routing. Record: runs/closure_15.rst.
+
+(50) ``make a1-quad a1-spare-map-quad`` on ``quad-route-16``: no routing
+fault, setup -4.6 ps at SS at sign-off (-5.1 ps in the flow) from
+``axi_rresp[1]`` into the flag's register, and one VIA12 of ``net5730``
+gone (frozen). The XOR below V1 is empty on 43 layers. Sign-off:
+SIGNOFF OPEN, 26 checks pass, open on slack, frozen, levels and the two ``tool:`` rows; routing, LVS and DRC pass. Record: runs/closure_15.rst.
+

@@ -12,63 +12,67 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-15`, made by `make
+*The quad `wml_quad` routed (run `quad-route-16`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
 clock nets with the buffered chains from beside the hub to the AXI4
-registers and the memories. The partition alone (run `tile-route-12`) is in
+registers and the memories. The partition alone (run `tile-route-13`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
-## Release 1.2
+## Release 1.3
 
-This state is release 1.2. Its A0 figures are those of release 1.1, from
-one whole run: `make signoff` from an empty build folder on a clean
-checkout at 25adbc8, with the quad rebuilt in the same folder from its
-clock stage at 3ee2e30 ([runs/closure_12.rst](runs/closure_12.rst),
-[runs/closure_13.rst](runs/closure_13.rst)). A1 was built again on those
-databases with the remapped partition patch and the routing steps of
-c298a9c (runs `tile-a1-8` and `quad-a1-5`), then signed off, XORed and
-handed off ([runs/closure_14.rst](runs/closure_14.rst)); figures are
-recorded with `--record` in [runs/signoff.csv](runs/signoff.csv). Release
-1.1 (tag `release-1.1`) had A1's first partition patch, which missed setup
-by 19.4 ps.
+This state is release 1.3. The APB side now takes the core reset through a
+view that asserts and releases at `pclk` edges. The partition was rebuilt
+from an empty build folder at ecf310d (run `tile-route-13`, which repeats
+`tile-route-12` exactly), and the quad was built from synthesis on its
+views at 1ffd85f (run `quad-route-16`). A1 was built on those databases
+(runs `tile-a1-9` and `quad-a1-6`). Each level was signed off with
+`signoff run --record` at 8ded63b or later, and the own scripts, the XOR
+below V1, the spare tables and the hand-off ran on the same databases
+([runs/closure_15.rst](runs/closure_15.rst)). Figures are in
+[runs/signoff.csv](runs/signoff.csv). No clean-checkout `make signoff` ran
+at this commit. Release 1.2 (tag `release-1.2`) had the old core reset
+view.
 
 | level | A0 | A1 |
 |---|---|---|
-| partition `wml_tile` | SIGNOFF PASS, 29 checks (`tile-route-12`); `--release` PASS, 30 checks | SIGNOFF OPEN, 29 checks pass, open only on routing: one corner between two A1 wires (`tile-a1-8`) |
-| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-15`); `--release` FAIL on those two rows, 28 checks pass | SIGNOFF OPEN: routing and DRC at one corner that the routing step drew, levels (the A1 partition), and the two `tool:` rows (`quad-a1-5`) |
+| partition `wml_tile` | SIGNOFF PASS, 29 checks (`tile-route-13`) | SIGNOFF OPEN, 29 checks pass, open only on routing: one corner between two A1 wires (`tile-a1-9`) |
+| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-16`) | SIGNOFF OPEN, 26 checks pass, open on setup (-4.6 ps through the patch), frozen (one V1 pin via), levels (the A1 partition) and the two `tool:` rows; routing and DRC pass (`quad-a1-6`) |
 
 Neither revision is signed off at every level. A0's partition is signed
-off; A0's quad passes every check but the two that signoff 1.6d cannot
+off. A0's quad passes every check but the two that signoff 1.6d cannot
 judge on abutted feed-through ports, with `make check-feedthroughs-quad`
-standing in. Every own script passes, the A1 reserve check among them. A1's
-partition meets timing and slew, and its sign-off is open on one routing
-fault only. Every open item is in [signoff/pending](signoff/pending) with
-its figure and cause. The release commit is tagged `release-1.2`.
+standing in. One own script fails: `make check-a1-reserve-tile` reads
+204.3 ps against the plan's 240 ps. A1's partition meets timing and slew,
+and its sign-off is open on one routing fault. A1's quad misses setup by
+4.6 ps through the patch, and its frozen check finds one of A0's V1
+pin vias (on `net5730`) gone. Every
+open item is in [signoff/pending](signoff/pending) with its figure and
+cause. The release commit is tagged `release-1.3`.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | run |
 |---|---|---|---|---|
-| core clock, partition | 0.943 ns at SS, setup and hold met | setup +5.6 ps at SS, hold +3.3 ps at FF | setup +4.2 ps at SS, hold +3.2 ps at FF; the patched nets +11.6 ps and +35.6 ps | `tile-route-12`, `tile-a1-8` |
-| core clock, quad | 0.943 ns at SS, setup and hold met | setup +9.5 ps at SS, hold +12.8 ps at FF | setup +9.4 ps at SS, hold +12.8 ps at FF; the patched nets +27.5 ps and +22.2 ps | `quad-route-15`, `quad-a1-5` |
-| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 18.8 ps (73.5 ps in `quad-route-13`) | partition 19.6 ps | sign-off |
-| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 27.8 ps at SS | partition 44.3 ps | sign-off |
-| flat timing across the levels | setup and hold met in both modes | setup +9.5 ps, hold +16.9 ps at SS; hold +6.7 ps at FF in both modes (`make flat-timing`) | not run | `quad-route-15` |
-| quad clock against the partitions | within 30 ps (project's check) | 9.2 ps at SS, 11.3 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-15` |
+| core clock, partition | 0.943 ns at SS, setup and hold met | setup +5.6 ps at SS, hold +3.3 ps at FF | setup +4.2 ps at SS, hold +3.2 ps at FF; the patched nets +11.6 ps and +35.6 ps | `tile-route-13`, `tile-a1-9` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +6.2 ps at SS, hold +8.0 ps at FF | setup -4.6 ps at SS (one endpoint, from `axi_rresp[1]` through the patch), hold +8.0 ps at FF | `quad-route-16`, `quad-a1-6` |
+| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 21.6 ps | partition 19.6 ps | sign-off |
+| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 24.6 ps at SS | partition 44.3 ps | sign-off |
+| flat timing across the levels | setup and hold met in both modes | setup +6.2 ps, hold +29.3 ps at SS; hold +7.3 ps at FF in both modes (`make flat-timing`) | not run | `quad-route-16` |
+| quad clock against the partitions | within 30 ps (project's check) | 11.3 ps at SS, 15.1 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-16` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | 8 cycles | `python3 model/wml_model.py` |
-| partition utilization | 53% | 53% at floorplan | unchanged placement | `tile-route-12` |
+| partition utilization | 53% | 53% at floorplan | unchanged placement | `tile-route-13` |
 | outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | as A0 (frozen check) | sign-off |
 | channels between partitions | at most 12 um | 10.15 um | as A0 | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 2.8%, quad 0.3% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-12`, `quad-route-15` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.20%, 23.3 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 30 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 19 of 442 gates and 6 of 21 flops | `tile-route-12`, `quad-route-15` |
-| A1 changes | at most 30 spare gates each | | unicast first 30 gates; error flag 19 gates and 6 flops | `tile-a1-8`, `quad-a1-5` |
-| A1 setup reserve in A0 | 190 ps at SS on the patch nets (the plan's; the flow's repair aims at 240 ps) | 204.3 ps (`make check-a1-reserve-tile`) | the remapped patch costs 186.6 ps routed (`tile-a1-7`) | `tile-route-12` |
-| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-8`, `quad-a1-5` |
+| SLVT share | at most 35% of cells | partition 2.8%, quad 0.4% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-13`, `quad-route-16` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.03%, 23.7 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 30 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 19 of 428 gates and 6 of 21 flops | `tile-route-13`, `quad-route-16` |
+| A1 changes | at most 30 spare gates each | | unicast first 30 gates; error flag 19 gates and 6 flops | `tile-a1-9`, `quad-a1-6` |
+| A1 setup reserve in A0 | 240 ps at SS on the patch nets | 204.3 ps, not met (`make check-a1-reserve-tile` fails) | the remapped patch costs 186.6 ps routed (`tile-a1-7`) | `tile-route-13` |
+| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-9`, `quad-a1-6` |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.399%, quad 0.784%, 1.184% together (`make check-ir-share`) | as A0 | sign-off |
-| power | | partition 38.52 mW, quad 232.90 mW with four partitions (estimates: typical-only SRAM views) | partition 38.52 mW | sign-off |
+| power | | partition 38.52 mW, quad 233 mW with four partitions (estimates: typical-only SRAM views) | partition 38.52 mW | sign-off |
 | line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | passed | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | passed | sign-off |
 
@@ -81,7 +85,7 @@ with a record of each.
 
 Closed: the specification, the reference model and the protocol models
 (`make model`: 43 configurations as expected), the full RTL of both levels
-(frozen at ff0ebf0), the testbench, constraints by mode, and the flow from
+(frozen at ff0ebf0, with the core reset's `pclk` view changed at ecf310d), the testbench, constraints by mode, and the flow from
 synthesis to GDS at both levels, each with an ECO stage on the routed
 database. A0's partition is signed off. A0's quad passes every sign-off
 check that can judge it. A1 is a set of make targets on A0's routed
@@ -101,19 +105,21 @@ Open (each in [signoff/pending](signoff/pending)):
   on the partitions' own pins at the block's edge, so those 5,464 nets
   carry no top-level wire and their port buffer is the partition's own;
   signoff 1.6d reads such a net as unrouted and such a port as unbuffered
-  (tried again on `quad-route-15`). `make check-feedthroughs-quad` stands
+  (tried again on `quad-route-16`). `make check-feedthroughs-quad` stands
   in, and fails on its damaged copy.
+- the A1 setup reserve in A0: 204.3 ps on the partition's patch nets
+  against the plan's 240 ps, so `make check-a1-reserve-tile` fails. The
+  flow's repair works to 240 ps and keeps 204.3 ps.
 - A1 of the partition: one routing fault, a corner on M2 between two
   wires that A1 routed (`a1_reserve_gate_4` and the rerouted tie net
   `spare_12_low_b`) beside the tie net's kept pin via, which none of the
   ECO router's five rounds moved. Setup, hold, slew and the DRC deck pass.
-- A1 of the quad: setup and hold pass, but one routing fault (and the
-  DRC deck's view of it) is open: the routing step that draws a kept pin
-  via's pad on past a held shape's corner drew the core reset tap's pad on
-  41 nm, and its new end met another net on the track below. The step
-  removed five faults of the partition; making it check the drawn-on end
-  against the neighbouring tracks first is the next change. The levels
-  check stays open while A1's partition is not signed off.
+- A1 of the quad: setup misses by 4.6 ps at SS from `axi_rresp[1]` into
+  the flag's register. On `quad-route-16` the flag's register and the
+  NAND2 that the patch finds nearest stand 22 um apart, and the bit takes
+  four spare inverters from the pin. One of A0's V1 pin vias (on `net5730`) is
+  gone after the ECO routing, which the frozen check reports; routing, LVS and the XOR below V1 pass. The levels check stays
+  open while A1's partition is not signed off.
 
 ## Tools
 
@@ -128,7 +134,7 @@ Python 3.11 with `pytest`, and `make model` needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest and runs `make ci` |
-| `make ci` | model tests, `signoff` lock, design, bench, mutants and coverage at both levels, the partition's flow through placement, `signoff --early` on both levels, the floorplan check, the four-state reset check and the partition's scan shift simulation |
+| `make ci` | model tests, the check by query that no register reads another domain's reset as data (`make check-reset-data`), `signoff` lock, design, bench, mutants and coverage at both levels, the partition's flow through placement, `signoff --early` on both levels, the floorplan check, the four-state reset check and the partition's scan shift simulation |
 | `make place-tile`, `make views-tile` | the partition from RTL to a placed database and its abstract and timing views |
 | `make place-quad` | the quad from RTL to a placed database, on the partition's views |
 | `make final-tile`, `make final-quad` | each level to its final database, GDS and (for the partition) routed views |
