@@ -326,7 +326,15 @@ query:
   neighbour, or keeps the place clear, and routes again, five rounds at
   most.
 * ``eco/a1/finish.tcl`` writes the new wires into the patched database,
-  extracts it, and reports the setup and hold slack of every patched net.
+  checks that every pin via kept by the routing session stands in its
+  net's wire, extracts it, and reports the setup and hold slack of every
+  patched net. The stage fails on a kept pin via that is missing.
+
+A pin that the patch leaves alone on its net, such as a tie net's last
+input or a driver whose loads moved, gets no wire from the router, since a
+net of one pin needs none. Its A0 wire goes with the changed nets' wires,
+so the routing session writes its kept VIA12 as a stub of its own, with the
+M2 patch of a via that no M2 segment of its net covers.
 
 A0's final stage gives every spare output a net of its own with a VIA12 on
 its pin and a short M2 stub, which the router's checker must pass. A VIA12

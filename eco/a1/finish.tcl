@@ -14,7 +14,9 @@ set block [ord::get_db_block]
 
 # NEW WIRES
 # The changed nets come without wires, and the released neighbours with
-# A0's. Each routed net takes the wire of the scratch session.
+# A0's. Each net of the scratch session's wires takes its wire from there,
+# a net that the patch left with one pin too, as the stub of its kept pin
+# vias.
 set stream [open $::env(NETS)]
 set changed [split [string trim [read $stream]] \n]
 close $stream
@@ -25,7 +27,9 @@ if {[file exists $::env(RELEASED)]} {
   close $stream
 }
 # A neighbour that the last round's check released was never routed again,
-# and keeps A0's wire; sign-off's routing check judges its fault
+# and keeps A0's wire; sign-off's routing check judges its fault. A changed
+# net missing from the wires has one pin and no pin via of A0, so it has
+# no wire.
 set routed [dict create]
 set stream [open $::env(WIRES)]
 while {[gets $stream line] >= 0} {
@@ -33,9 +37,14 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set kept {}
+set bare {}
 foreach name [concat $changed $released] {
   if {![dict exists $routed $name]} {
-    lappend kept $name
+    if {[lsearch -exact $released $name] >= 0} {
+      lappend kept $name
+    } else {
+      lappend bare $name
+    }
     continue
   }
   set wire [[$block findNet $name] getWire]
@@ -48,6 +57,44 @@ puts "a1 finish: [llength $changed] changed nets and [llength $released] release
 foreach name $kept {
   puts "a1 finish: $name keeps its wire of A0, since no round routed it"
 }
+foreach name $bare {
+  puts "a1 finish: $name has one pin and no pin via of A0, and no wire"
+}
+
+# KEPT PIN VIAS
+# M1 stays as in A0, so each VIA12 that the routing session kept on a pin
+# of a routed net must stand in that net's wire here
+set kept_file [file join [file dirname $::env(WIRES)] kept_vias.txt]
+if {![file exists $kept_file]} {
+  error "a1 finish: no list of kept pin vias $kept_file"
+}
+set stream [open $kept_file]
+set kept_lines [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] {}]
+close $stream
+set missing {}
+set via_points [dict create]
+foreach line $kept_lines {
+  if {[llength $line] != 3 || ![string is integer -strict [lindex $line 0]]
+      || ![string is integer -strict [lindex $line 1]]} {
+    error "a1 finish: unparsed line in $kept_file: $line"
+  }
+  lassign $line x y name
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "a1 finish: no net $name for a kept pin via"
+  }
+  if {![dict exists $via_points $name]} {
+    set wire [$net getWire]
+    dict set via_points $name [expr {$wire eq "NULL" ? {} : [wire_via_points $wire VIA12]}]
+  }
+  if {[lsearch -exact [dict get $via_points $name] [list $x $y]] < 0} {
+    lappend missing "$name at ($x, $y)"
+  }
+}
+if {[llength $missing] > 0} {
+  error "a1 finish: [llength $missing] of [llength $kept_lines] kept pin vias are missing: [join $missing {; }]"
+}
+puts "a1 finish: all [llength $kept_lines] kept pin vias of A0 stand in their nets' wires"
 
 set unrouted {}
 foreach name [concat $changed $released] {

@@ -362,9 +362,11 @@ if {[llength $blocking] > 0 || [llength $stub_keepouts] > 0} {
 # all the M2 there (0.000504 um2 against the rule's 0.000666), and the pin
 # that stood in for them in this session is spared the minimum area rule.
 # Run quad-a1-2 left six such faults and tile-a1-4 four, most with a V1
-# enclosure fault of the deck beside them. A via with no M2 segment of its
-# net on it gets a patch 10 nm longer along its track, on the side with
-# more room to the next M2 shape of another net.
+# enclosure fault of the deck beside them. A pin that the patch leaves
+# alone on its net keeps its via as a stub with no wire, and the same pad
+# alone is then all its M2. A via with no M2 segment of its net on it gets
+# a patch 10 nm longer along its track, on the side with more room to the
+# next M2 shape of another net.
 proc m2_rects {net} {
   set rects {}
   set wire [$net getWire]

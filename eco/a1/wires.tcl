@@ -51,17 +51,21 @@ proc wire_operations {wire} {
 }
 
 # One line a net: its name, then its operations. A net may come with
-# operations of its own to add (the pin vias).
+# operations of its own to add (the pin vias). A net that the router left
+# without a wire, since the patch left it one pin, is still written when it
+# has such operations: the pin keeps A0's VIA12 as a stub of its own.
 proc write_wires {names file {added {}}} {
   set block [ord::get_db_block]
   set stream [open $file w]
   foreach name $names {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    set operations {}
+    if {$wire ne "NULL"} {
+      set operations [wire_operations $wire]
+    } elseif {![dict exists $added $name]} {
       continue
     }
-    set operations [wire_operations $wire]
     if {[dict exists $added $name]} {
       lappend operations {*}[dict get $added $name]
     }
