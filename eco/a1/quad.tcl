@@ -172,13 +172,27 @@ connect_inputs error_clear [list D $clear_sync_next]
 
 set clear [patch_gate clear INVx1 [list A [qn $clear_sync]] a1_error_clear [toward $fetch_error]]
 
+# The flag's register takes
+#   (core_rst_n & rvalid & rready & rresp[1]) | (core_rst_n & fetch_error & ~clear)
+# from one AO22. The response bit, which arrives last, enters its A2 alone;
+# the accepted beat and the held flag come from registers and the R
+# channel's valid through gates ahead of it.
+set rready [net_with_word [invert [word_of $rready_n]] $axi_r_point]
+if {$rready eq "" || [nearest $axi_r_point [net_points $rready]] > 20.0} {
+  set rready [patch_gate rready INVx1 [list A $rready_n] a1_rready [toward $fetch_error]]
+}
+puts [format "a1 quad: %-18s on net %s" rready [plain [$rready getName]]]
+set beat_n [patch_gate beat_n NAND2x1 [list A $rvalid B $rready] a1_error_beat_n [toward $fetch_error]]
+set beat [patch_gate beat NOR2x1 [list A $beat_n B $core_in_reset] a1_error_beat [toward $fetch_error]]
+set error_held [patch_gate error_held NOR2x1 [list A [qn $fetch_error] B $clear] a1_fetch_error_held \
+  [toward $fetch_error]]
+
 # The response bit comes through spare inverters in pairs, the first by its
 # pin, so that the input port drives one buffer as every other port does.
 # The flag's flop stands by the R channel's logic, far from the pin, and two
 # x1 inverters over that distance read -30.5 ps at SS on run quad-route-11,
 # so one pair is spaced evenly along the line for every 80 um of it. The
-# last one stands a step short of the flop, where the gates of the flag
-# take the bit.
+# last one stands a step short of the flop, where the AO22 takes the bit.
 set response_pin [lindex [net_points $rresp_error] 0]
 set response_end [centre $fetch_error]
 set response_stages [expr {2 * max(1, int(ceil([manhattan $response_pin $response_end] / 80.0)))}]
@@ -194,11 +208,8 @@ for {set stage 0} {$stage < $response_stages} {incr stage} {
 }
 puts [format "a1 quad: the response bit crosses %.1f um through %d inverters" \
   [manhattan $response_pin $response_end] $response_stages]
-set no_error_beat [patch_gate no_error_beat NAND2x1 [list A $rvalid B $rresp_error_late] a1_no_error_beat \
-  [toward $fetch_error]]
-set error_held [patch_gate error_held OAI22x1 \
-  [list A1 $no_error_beat A2 $rready_n B1 [qn $fetch_error] B2 $clear] a1_fetch_error_held [toward $fetch_error]]
-set error_next [patch_gate error_next AO22x1 [list A1 $core_rst_n_copy A2 $error_held] a1_fetch_error_next \
+set error_next [patch_gate error_next AO22x1 \
+  [list A1 $beat A2 $rresp_error_late B1 $core_rst_n_copy B2 $error_held] a1_fetch_error_next \
   [toward $fetch_error]]
 connect_inputs fetch_error [list D $error_next]
 

@@ -69,7 +69,7 @@ a1-plan-quad:
 	  > $(ECO_A1)/wml_quad/patch.log 2>&1 || { grep -E '^(FAIL|a1 )' $(ECO_A1)/wml_quad/patch.log; exit 1; }
 	sed -n '/^A1 patch/,/^a1 wml_quad/p' $(ECO_A1)/wml_quad/patch.log
 	grep -E '^(PASS|a1 quad)' $(ECO_A1)/wml_quad/patch.log
-	$(call eco_a1_prove,wml_quad,.A2(a1_fetch_error_held),.A2(a1_no_error_beat),flag)
+	$(call eco_a1_prove,wml_quad,.B2(a1_fetch_error_held),.B2(a1_error_beat),flag)
 
 # $(call eco_a1_prove,LEVEL,PIN_FROM,PIN_TO,CHECK)
 define eco_a1_prove
