@@ -167,32 +167,49 @@ register write, the inverted STATUS select and the inverted APB reset. The
 function search simulates the whole netlist on 256 random patterns, with APB
 addresses drawn mostly from the register offsets, and takes the nearest net
 whose patterns match. The proof below settles each one. STATUS bit 16 joins the read value of
-``apb_prdata[16]``, whose D comes from a NOR2 of the read enable and the
-inverted read value of that bit.
+``apb_prdata[16]``. Synthesis gives that register's D either as a NOR2 of
+the read enable and the inverted read value, or as an OA21 whose OR inputs
+carry the value; the script maps onto either, and the present quad has the
+OA21.
 
-=============================  ===================  ===========================
-function                       cells                group
-=============================  ===================  ===========================
-flag, clear stages 1 and 2     3 SDFHx1 on ``clk``  ``spare_axi_r``
-error beat or held flag        NAND2, INV, OAI22,   ``spare_axi_r``
-and reset                      AO22 as AND2
-clear stages' next state       2 NOR2 with the      ``spare_axi_r``
-                               buffered high reset
-clear pulse, flag stages 1     3 SDFHx1 on          ``spare_status``
-and 2                          ``pclk``
-clear pulse's next state       NOR2, AO22 as AND2   ``spare_status``
-flag stages' next state        2 NOR2 with the      ``spare_status``
-                               high APB reset
-STATUS[16] read value          OAI22, INV           ``spare_02``
-=============================  ===================  ===========================
+The flag's register takes ``(beat & rresp[1]) | (core_rst_n & flag &
+~clear)`` from one AO22, where ``beat`` is ``core_rst_n & rvalid & rready``.
+The response bit, which arrives last (470 ps of input budget), passes its
+inverters and then that AO22 alone; the beat and the held flag are made
+ahead of it. Each gate takes the free spare of its kind nearest its logic,
+so the groups depend on the database. On run ``quad-a1-7`` they are:
 
-That is 12 gates and 6 flops. Two wires are long: the clear crosses from
-the STATUS group to the R channel group (86.6 um) and ``axi_rresp[1]`` runs
-from its pin at the spine's west end to the R channel group (102.4 um). All
-other joins are within 12.3 um.
+=============================  ========================  =============================
+function                       cells                     group
+=============================  ========================  =============================
+flag                           SDFHx1 on ``clk``         ``spare_04``
+clear stages 1 and 2           2 SDFHx1 on ``clk``       ``spare_axi_r``
+flag's next state              AO22                      ``spare_04``
+accepted beat                  NAND2 of valid and        ``spare_axi_r``, ``spare_04``
+                               ready, NOR2 with the
+                               high core reset
+held flag                      INV of the clear, NOR2    ``spare_04``, ``spare_06``
+                               with the inverted flag
+response bit                   4 INVx1 along its line    ``spare_47``, ``spare_40``,
+                                                         ``spare_34``, ``spare_02``
+clear stages' next state       2 NOR2 with the           ``spare_axi_r``
+                               high core reset
+clear pulse, flag stages 1     3 SDFHx1 on ``pclk``      ``spare_status``
+and 2
+clear pulse's next state       NOR2, 2 INV of the        ``spare_status``,
+                               write data bit, AO22      ``spare_03``, ``spare_22``
+flag stages' next state        2 NOR2, INV of the APB    ``spare_status``,
+                               reset                     ``spare_01``, ``spare_00``
+STATUS[16] read value          NOR2, AO22                ``spare_47``, ``spare_01``
+=============================  ========================  =============================
 
-The first stage of each synchronizer (``spare_axi_r_sdfhx1_0`` on ``clk``,
-``spare_status_sdfhx1_1`` on ``pclk``) leaves its scan chain in the same
+That is 20 gates of the 30 allowed and 6 flops. The response bit crosses
+108 um from its pin to the flag's register; the clear and the flag cross
+between the R channel's groups and the STATUS group, and the farthest pin
+of a patch gate is 92 um from it.
+
+The first stage of each synchronizer (``spare_axi_r_sdfhx1_1`` on ``clk``,
+``spare_status_sdfhx1_0`` on ``pclk``) leaves its scan chain in the same
 metal change: the scan input that it fed is moved to the QN of the flop
 ahead of it, and its own SI and SE go to its group's TIELO net. Each chain is
 one flop shorter in A1.
@@ -268,10 +285,11 @@ the rebuilt A0 were not ready. On the previous A0, routing and extraction
 took 26.6 ps off the placed figure on the output data registers, so a loss
 of that size is to be expected here too.
 
-The top's change (b) leaves 275.3 ps on the flag register (``axi_rvalid``
-through NAND2, OAI22 and AO22 after the 470 ps input budget), at least
-592 ps on the synchronizer stages under the 943 ps crossing bound, and
-615.8 ps on ``apb_prdata[16]`` (placed top, ideal clocks).
+The top's change (b), estimated by the patch script on the final A0
+quad of run ``quad-route-17`` (placement parasitics, built clock tree),
+leaves 70.1 ps on the flag register (``axi_rvalid`` through NAND2, NOR2
+and AO22 after the 470 ps input budget), at least 100.4 ps on the
+synchronizer stages and 53.4 ps on ``apb_prdata[16]``.
 
 
 What A0 must keep
