@@ -176,7 +176,11 @@ set clear [patch_gate clear INVx1 [list A [qn $clear_sync]] a1_error_clear [towa
 #   (core_rst_n & rvalid & rready & rresp[1]) | (core_rst_n & fetch_error & ~clear)
 # from one AO22. The response bit, which arrives last, enters its A2 alone;
 # the accepted beat and the held flag come from registers and the R
-# channel's valid through gates ahead of it.
+# channel's valid through gates ahead of it. The flag's QN, an x1 output,
+# also runs to the STATUS group, so the held flag takes the AOI22 beside
+# the flag as a NOR2 (each input pair on one net) once the beat has taken
+# the nearest NOR2: a NOR2 21 um away put that net 33 ps over the slew
+# limit once routed.
 set rready [net_with_word [invert [word_of $rready_n]] $axi_r_point]
 if {$rready eq "" || [nearest $axi_r_point [net_points $rready]] > 20.0} {
   set rready [patch_gate rready INVx1 [list A $rready_n] a1_rready [toward $fetch_error]]
@@ -184,8 +188,8 @@ if {$rready eq "" || [nearest $axi_r_point [net_points $rready]] > 20.0} {
 puts [format "a1 quad: %-18s on net %s" rready [plain [$rready getName]]]
 set beat_n [patch_gate beat_n NAND2x1 [list A $rvalid B $rready] a1_error_beat_n [toward $fetch_error]]
 set beat [patch_gate beat NOR2x1 [list A $beat_n B $core_in_reset] a1_error_beat [toward $fetch_error]]
-set error_held [patch_gate error_held NOR2x1 [list A [qn $fetch_error] B $clear] a1_fetch_error_held \
-  [toward $fetch_error]]
+set error_held [patch_gate error_held AOI22x1 \
+  [list A1 [qn $fetch_error] A2 [qn $fetch_error] B1 $clear B2 $clear] a1_fetch_error_held [toward $fetch_error]]
 
 # The response bit comes through spare inverters in pairs, the first by its
 # pin, so that the input port drives one buffer as every other port does.
@@ -236,8 +240,20 @@ set clear_pulse_next [patch_gate clear_pulse_next AO22x1 [list A1 $status_write 
   a1_error_clear_pulse_next [toward $clear_pulse]]
 connect_inputs error_clear_pulse [list D $clear_pulse_next]
 
+# The flag crosses to the STATUS group through two inverting stages, an
+# inverter halfway along the line and a NAND2 with both inputs on one net
+# by the first stage (the inverters there serve other roles), so that the
+# flag's x1 QN drives only the gates beside it and the scan chain, and
+# neither stage drives more than about half the line.
+lassign [centre $fetch_error] flag_x flag_y
+lassign [centre $error_first] first_x first_y
+set crossing_half [list [list [expr {($flag_x + $first_x) / 2}] [expr {($flag_y + $first_y) / 2}]]]
+set flag_crossing [patch_gate flag_crossing INVx1 [list A [qn $fetch_error]] a1_fetch_error_crossing \
+  $crossing_half]
+set flag_crossing_n [patch_gate flag_crossing_n NAND2x1 [list A $flag_crossing B $flag_crossing] \
+  a1_fetch_error_crossing_n [toward $error_first]]
 set error_first_next [patch_gate error_first_next NOR2x1 \
-  [list A $apb_in_reset B [qn $fetch_error]] a1_fetch_error_first_next [toward $error_first]]
+  [list A $apb_in_reset B $flag_crossing_n] a1_fetch_error_first_next [toward $error_first]]
 connect_inputs fetch_error_first [list D $error_first_next]
 set error_sync_next [patch_gate error_sync_next NOR2x1 \
   [list A $apb_in_reset B [qn $error_first]] a1_fetch_error_sync_next [toward $error_sync]]
