@@ -247,13 +247,13 @@ same way.
        view; ``+test=core_reset`` and the A1 bench's STATUS[16] reads
        across a core reset
 
-Release 1.3
+Release 1.4
 -----------
 
 Each case against what covered it in the release runs: the partition and
-the quad built from an empty build folder at ecf310d and 1ffd85f (runs
-``tile-route-13`` and ``quad-route-16``), A1 on those databases
-(``tile-a1-9`` and ``quad-a1-6``), a whole ``signoff run`` at each level,
+the quad built from an empty build folder at 4324e00 (runs
+``tile-route-14`` and ``quad-route-17``), A1 on those databases
+(``tile-a1-10`` and ``quad-a1-8``), a whole ``signoff run`` at each level,
 the project's own scripts, ``make model`` and the reference model's tests
 in CI. The bench's twelve runs are part of the bench check of every
 sign-off.
@@ -298,9 +298,9 @@ sign-off.
      - passed
    * - R9
      - ``+test=axi_errors`` on the A1 RTL, the spare-cell map
-     - passed in function: the A1 bench in both A1 sign-offs; the quad's
-       patch takes six spare flops, three on each domain. The quad's A1
-       misses setup by 4.6 ps from ``axi_rresp[1]`` into the flag's register
+     - passed: the A1 bench in both A1 sign-offs; the quad's patch takes
+       22 spare gates and six spare flops, three on each domain, and the
+       A1 quad meets setup, hold and slew (the flag's nets +68.6 ps at SS)
    * - R10
      - ``+test=workload``, ``test_depth_one_runs_at_half_rate``
      - passed
@@ -310,7 +310,7 @@ sign-off.
    * - R12
      - the floorplan check in CI, the quad's clock check
      - passed: the floorplan check in CI, and the quad's clock check
-       (clock slew 21.6 ps at TT)
+       (clock slew 21.8 ps at TT)
    * - S1
      - ``make model`` (``mesh_strip_disjoint`` deadlocks,
        ``mesh_strip_exclusive`` passes), the bench's rule check

@@ -177,7 +177,7 @@ The flag's register takes ``(beat & rresp[1]) | (core_rst_n & flag &
 The response bit, which arrives last (470 ps of input budget), passes its
 inverters and then that AO22 alone; the beat and the held flag are made
 ahead of it. Each gate takes the free spare of its kind nearest its logic,
-so the groups depend on the database. On run ``quad-a1-7`` they are:
+so the groups depend on the database. On run ``quad-a1-8`` they are:
 
 =============================  ========================  =============================
 function                       cells                     group
@@ -188,8 +188,9 @@ flag's next state              AO22                      ``spare_04``
 accepted beat                  NAND2 of valid and        ``spare_axi_r``, ``spare_04``
                                ready, NOR2 with the
                                high core reset
-held flag                      INV of the clear, NOR2    ``spare_04``, ``spare_06``
-                               with the inverted flag
+held flag                      INV of the clear, AOI22   ``spare_04``
+                               as NOR2 with the
+                               inverted flag
 response bit                   4 INVx1 along its line    ``spare_47``, ``spare_40``,
                                                          ``spare_34``, ``spare_02``
 clear stages' next state       2 NOR2 with the           ``spare_axi_r``
@@ -198,15 +199,21 @@ clear pulse, flag stages 1     3 SDFHx1 on ``pclk``      ``spare_status``
 and 2
 clear pulse's next state       NOR2, 2 INV of the        ``spare_status``,
                                write data bit, AO22      ``spare_03``, ``spare_22``
+flag's crossing                INV halfway, NAND2 as     ``spare_42``, ``spare_status``
+                               INV by the first stage
 flag stages' next state        2 NOR2, INV of the APB    ``spare_status``,
                                reset                     ``spare_01``, ``spare_00``
 STATUS[16] read value          NOR2, AO22                ``spare_47``, ``spare_01``
 =============================  ========================  =============================
 
-That is 20 gates of the 30 allowed and 6 flops. The response bit crosses
+That is 22 gates of the 30 allowed and 6 flops. The response bit crosses
 108 um from its pin to the flag's register; the clear and the flag cross
 between the R channel's groups and the STATUS group, and the farthest pin
-of a patch gate is 92 um from it.
+of a patch gate is 81.2 um from it (the clear pulse into its first stage).
+The flag's QN is an x1 output: it drives the gates beside it, its scan
+successor and the line to the halfway inverter, and no more, since the
+whole line to the STATUS group and a NOR2 21 um away took that net over
+the slew limit.
 
 The first stage of each synchronizer (``spare_axi_r_sdfhx1_1`` on ``clk``,
 ``spare_status_sdfhx1_0`` on ``pclk``) leaves its scan chain in the same
@@ -287,7 +294,7 @@ of that size is to be expected here too.
 
 The top's change (b), estimated by the patch script on the final A0
 quad of run ``quad-route-17`` (placement parasitics, built clock tree),
-leaves 70.1 ps on the flag register (``axi_rvalid`` through NAND2, NOR2
+leaves 70.3 ps on the flag register (``axi_rvalid`` through NAND2, NOR2
 and AO22 after the 470 ps input budget), at least 100.4 ps on the
 synchronizer stages and 53.4 ps on ``apb_prdata[16]``.
 
@@ -528,4 +535,11 @@ What was run
   routing fault between two A1 wires; the quad's A1 on it (``quad-a1-5``)
   left one fault, a corner that the new step itself drew. The runs' record
   of the A1 partition patch has the figures.
+* The quad's flag patch as one AO22 on ``quad-route-17``: the SAT proof
+  of ``eco/a1/prove.tcl`` holds on the patched netlist, and a copy with
+  the AO22's held-flag input moved to the beat fails ``flag``. Routed and
+  extracted (``quad-a1-8``), the flag's nets meet setup by 68.6 ps at SS,
+  every kept pin via stands (the finish stage's check, which fails on a
+  copy of the wires with one net's line removed), and no net is over the
+  slew limit. The runs' record of the closure runs has the figures.
 * The SRAM views are typical only, so every slack here is an estimate.

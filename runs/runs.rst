@@ -66,6 +66,11 @@ tile-route-13    ecf310d   wml_tile  GDS, sign-off   +5.6 (47)   0        +3.3  
 quad-route-16    1ffd85f   wml_quad  GDS, sign-off   +6.2 (48)   0        +8.0   0         0    1,550 um2 cells, 266.8 x 307.8 um
 tile-a1-9        1ffd85f   wml_tile  A1 sign-off     +4.2 (49)   0        +3.2   n/a       1    30 spare gates on tile-route-13
 quad-a1-6        1ffd85f   wml_quad  A1 sign-off     -4.6 (50)   -4.6     +8.0   n/a       0    25 spare cells on quad-route-16
+tile-route-14    4324e00   wml_tile  GDS, sign-off   +5.6 (51)   0        +3.3   0         0    4,036 um2 cells, 128.3 x 128.0 um
+quad-route-17    4324e00   wml_quad  GDS, sign-off   +7.2 (52)   0        +8.4   0         0    1,550 um2 cells, 266.8 x 307.8 um
+tile-a1-10       bb7e7bd   wml_tile  A1 sign-off     +4.2 (53)   0        +3.2   n/a       1    30 spare gates on tile-route-14
+quad-a1-7        dadbb1d   wml_quad  A1 sign-off     +6.7 (54)   0        +7.6   n/a       0    26 spare cells on quad-route-17
+quad-a1-8        4b38a92   wml_quad  A1 sign-off     +6.7 (55)   0        +7.6   n/a       0    28 spare cells on quad-route-17
 ===============  ========  ========  ==============  ==========  =======  =====  ========  ===  =================================
 
 (1) Global route in a scratch session on the same placement: no overflow,
@@ -369,4 +374,35 @@ fault, setup -4.6 ps at SS at sign-off (-5.1 ps in the flow) from
 ``axi_rresp[1]`` into the flag's register, and one VIA12 of ``net5730``
 gone (frozen). The XOR below V1 is empty on 43 layers. Sign-off:
 SIGNOFF OPEN, 26 checks pass, open on slack, frozen, levels and the two ``tool:`` rows; routing, LVS and DRC pass. Record: runs/closure_15.rst.
+
+(51) ``make final-tile gds-tile pin-order-tile`` from an empty build
+folder at 4324e00 (no partition input changed): every figure repeats
+``tile-route-13`` (setup +5.551 ps at SS, hold +3.296 ps at FF, A1 reserve
+204.3 ps, the same pin order). SIGNOFF PASS, 29 checks. Record:
+runs/closure_16.rst.
+
+(52) ``make final-quad`` on ``tile-route-14``'s final views at 4324e00.
+It repeats ``quad-route-16`` up to global routing; detailed routing came
+out at -9.4 ps (against -4.1 ps), and the ECO stage ended at +7.2 ps,
+hold +8.4 ps at FF at sign-off. SIGNOFF OPEN, 27 checks pass, open only on
+the two ``tool:`` rows. Record: runs/closure_16.rst.
+
+(53) ``make a1-tile a1-spare-map-tile`` on ``tile-route-14``: repeats
+``tile-a1-9``, and the finish stage's new check finds all 468 kept pin
+vias. SIGNOFF OPEN, 29 pass, open on the one routing fault. Record:
+runs/closure_16.rst.
+
+(54) ``make a1-quad a1-spare-map-quad`` on ``quad-route-17`` with the flag's
+D as one AO22: all 369 kept pin vias stand (``net5730`` as a stub), the
+flag's nets +68.3 ps routed. Sign-off: SIGNOFF FAIL, 27 pass; frozen,
+slack, routing, LVS and DRC pass; electrical fails on the flag's QN
+(356.4 ps of slew against 320 ps: a NOR2 21 um away and the 96 um line to
+the STATUS group), and rebuilt on the spare map, copied after the run.
+Record: runs/closure_16.rst.
+
+(55) ``make a1-quad a1-spare-map-quad`` on ``quad-route-17`` with the held
+flag on the AOI22 beside the flag and the flag's crossing through an
+inverter halfway and a NAND2 by the first stage: 22 gates and 6 flops,
+the flag's nets +68.6 ps routed, no slew violation, all 360 kept pin vias.
+SIGNOFF OPEN, 28 pass, open on levels and the two ``tool:`` rows; slack, frozen, electrical slew, routing, LVS and DRC pass. Record: runs/closure_16.rst.
 

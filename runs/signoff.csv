@@ -7,14 +7,14 @@ wml_quad,core_area_um2,82108.7
 wml_quad,die_area_um2,82108.7
 wml_quad,excepted_endpoints,2550
 wml_quad,exceptions,14
-wml_quad,hold_slack_ns,0.008044
+wml_quad,hold_slack_ns,0.008446
 wml_quad,max_delays_ns,0.943
 wml_quad,period_ns,0.943
-wml_quad,power_mw,232.996
-wml_quad,setup_slack_ns,0.006155
+wml_quad,power_mw,232.997
+wml_quad,setup_slack_ns,0.007185
 wml_quad,synth_cells,7161
 wml_quad,timed_endpoints,23827
-wml_quad,wire_length_um,267353
+wml_quad,wire_length_um,267336
 wml_quad_a1,bench_a1_flag_apb_reset_pclk_edges,4
 wml_quad_a1,bench_a1_flag_clear_to_read_pclk_edges,2
 wml_quad_a1,bench_a1_flag_kept_clk_edges,2
@@ -27,14 +27,14 @@ wml_quad_a1,core_area_um2,82108.7
 wml_quad_a1,die_area_um2,82108.7
 wml_quad_a1,excepted_endpoints,2558
 wml_quad_a1,exceptions,14
-wml_quad_a1,hold_slack_ns,0.008023
+wml_quad_a1,hold_slack_ns,0.007565
 wml_quad_a1,max_delays_ns,0.943
 wml_quad_a1,period_ns,0.943
-wml_quad_a1,power_mw,233.001
-wml_quad_a1,setup_slack_ns,-0.004605
+wml_quad_a1,power_mw,233.003
+wml_quad_a1,setup_slack_ns,0.00671
 wml_quad_a1,synth_cells,7167
 wml_quad_a1,timed_endpoints,23835
-wml_quad_a1,wire_length_um,268060
+wml_quad_a1,wire_length_um,268037
 wml_tile,bench_last_beat_to_bank_ready_cycles,12
 wml_tile,bench_multicast_wait_cycles,26
 wml_tile,bench_tile_flits_per_cycle,0.9945

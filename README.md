@@ -12,68 +12,68 @@ descriptor in order. The target is ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C).
 
 ![wml_quad routed](runs/wml_quad_routed.png)
 
-*The quad `wml_quad` routed (run `quad-route-16`, made by `make
+*The quad `wml_quad` routed (run `quad-route-17`, made by `make
 build/wml_quad/final.png`): the four mirrored partitions as abstracts, the
 spine between the rows with the staging register files in two groups,
 the descriptor memories at the west end and the keep-out, and the top's
 clock nets with the buffered chains from beside the hub to the AXI4
-registers and the memories. The partition alone (run `tile-route-13`) is in
+registers and the memories. The partition alone (run `tile-route-14`) is in
 [runs/wml_tile_routed.png](runs/wml_tile_routed.png).*
 
-## Release 1.3
+## Release 1.4
 
-This state is release 1.3. The APB side now takes the core reset through a
-view that asserts and releases at `pclk` edges. The partition was rebuilt
-from an empty build folder at ecf310d (run `tile-route-13`, which repeats
-`tile-route-12` exactly), and the quad was built from synthesis on its
-views at 1ffd85f (run `quad-route-16`). A1 was built on those databases
-(runs `tile-a1-9` and `quad-a1-6`). Each level was signed off with
-`signoff run --record` at 8ded63b or later, and the own scripts, the XOR
+This state is release 1.4. The A1 quad's error-flag patch takes the late
+response bit through one AO22 and keeps the flag's QN short, and the ECO
+routing keeps the A0 pin via of a net that the patch leaves with one pin.
+The partition was rebuilt from an empty build folder at 4324e00 (run
+`tile-route-14`, which repeats `tile-route-13` exactly), and the quad was
+built from synthesis on its views (run `quad-route-17`, which repeats
+`quad-route-16` up to global routing). A1 was built on those databases
+(runs `tile-a1-10` and `quad-a1-8`). Each level was signed off with
+`signoff run --record` at 4324e00 or later, and the own scripts, the XOR
 below V1, the spare tables and the hand-off ran on the same databases
-([runs/closure_15.rst](runs/closure_15.rst)). Figures are in
+([runs/closure_16.rst](runs/closure_16.rst)). Figures are in
 [runs/signoff.csv](runs/signoff.csv). No clean-checkout `make signoff` ran
-at this commit. Release 1.2 (tag `release-1.2`) had the old core reset
-view.
+at this commit. Release 1.3 (tag `release-1.3`) had the earlier flag
+patch.
 
 | level | A0 | A1 |
 |---|---|---|
-| partition `wml_tile` | SIGNOFF PASS, 29 checks (`tile-route-13`) | SIGNOFF OPEN, 29 checks pass, open only on routing: one corner between two A1 wires (`tile-a1-9`) |
-| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-16`) | SIGNOFF OPEN, 26 checks pass, open on setup (-4.6 ps through the patch), frozen (one V1 pin via), levels (the A1 partition) and the two `tool:` rows; routing and DRC pass (`quad-a1-6`) |
+| partition `wml_tile` | SIGNOFF PASS, 29 checks (`tile-route-14`) | SIGNOFF OPEN, 29 checks pass, open only on routing: one corner between two A1 wires (`tile-a1-10`) |
+| quad `wml_quad` | SIGNOFF OPEN, 27 checks pass, open only on two `tool:` rows (`quad-route-17`) | SIGNOFF OPEN, 28 checks pass, open on levels (the A1 partition) and the two `tool:` rows; setup, frozen, slew, routing and DRC pass (`quad-a1-8`) |
 
 Neither revision is signed off at every level. A0's partition is signed
 off. A0's quad passes every check but the two that signoff 1.6d cannot
 judge on abutted feed-through ports, with `make check-feedthroughs-quad`
 standing in. One own script fails: `make check-a1-reserve-tile` reads
 204.3 ps against the plan's 240 ps. A1's partition meets timing and slew,
-and its sign-off is open on one routing fault. A1's quad misses setup by
-4.6 ps through the patch, and its frozen check finds one of A0's V1
-pin vias (on `net5730`) gone. Every
-open item is in [signoff/pending](signoff/pending) with its figure and
-cause. The release commit is tagged `release-1.3`.
+and its sign-off is open on one routing fault. A1's quad passes every check but levels, which waits on A1's partition, and the two `tool:` rows. Every open item
+is in [signoff/pending](signoff/pending) with its figure and cause. The
+release commit is tagged `release-1.4`.
 
 ## Targets and results
 
 | target | specification | A0 measured | A1 measured | run |
 |---|---|---|---|---|
-| core clock, partition | 0.943 ns at SS, setup and hold met | setup +5.6 ps at SS, hold +3.3 ps at FF | setup +4.2 ps at SS, hold +3.2 ps at FF; the patched nets +11.6 ps and +35.6 ps | `tile-route-13`, `tile-a1-9` |
-| core clock, quad | 0.943 ns at SS, setup and hold met | setup +6.2 ps at SS, hold +8.0 ps at FF | setup -4.6 ps at SS (one endpoint, from `axi_rresp[1]` through the patch), hold +8.0 ps at FF | `quad-route-16`, `quad-a1-6` |
-| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 21.6 ps | partition 19.6 ps | sign-off |
-| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 24.6 ps at SS | partition 44.3 ps | sign-off |
-| flat timing across the levels | setup and hold met in both modes | setup +6.2 ps, hold +29.3 ps at SS; hold +7.3 ps at FF in both modes (`make flat-timing`) | not run | `quad-route-16` |
-| quad clock against the partitions | within 30 ps (project's check) | 11.3 ps at SS, 15.1 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-16` |
+| core clock, partition | 0.943 ns at SS, setup and hold met | setup +5.6 ps at SS, hold +3.3 ps at FF | setup +4.2 ps at SS, hold +3.2 ps at FF; the patched nets +11.6 ps and +35.6 ps | `tile-route-14`, `tile-a1-10` |
+| core clock, quad | 0.943 ns at SS, setup and hold met | setup +7.2 ps at SS, hold +8.4 ps at FF | setup +6.7 ps at SS, hold +7.6 ps at FF; the flag's nets +68.6 ps | `quad-route-17`, `quad-a1-8` |
+| clock slew at registers | at most 60 ps at TT | partition 19.6 ps, quad 21.8 ps | partition 19.6 ps | sign-off |
+| port skew | within 47.2 ps of the mean arrival | partition 44.3 ps, quad 24.3 ps at SS | partition 44.3 ps | sign-off |
+| flat timing across the levels | setup and hold met in both modes | setup +7.2 ps, hold +29.7 ps at SS; hold +7.3 ps at FF in both modes (`make flat-timing`) | not run | `quad-route-17` |
+| quad clock against the partitions | within 30 ps (project's check) | 11.5 ps at SS, 14.8 ps at FF (`make check-clock-balance-quad`) | unchanged clock tree | `quad-route-17` |
 | throughput per masked tile | at least 0.99 flits per cycle | 0.9945 | 0.9945 | bench `test=workload` |
 | staging read to farthest SRAM write | at most 11 cycles | 8 cycles (reference model) | 8 cycles | `python3 model/wml_model.py` |
-| partition utilization | 53% | 53% at floorplan | unchanged placement | `tile-route-13` |
+| partition utilization | 53% | 53% at floorplan | unchanged placement | `tile-route-14` |
 | outline | 128.304 x 127.992 um, 266.760 x 307.800 um | as specified (sign-off goal `die_area_um2`) | as A0 (frozen check) | sign-off |
 | channels between partitions | at most 12 um | 10.15 um | as A0 | `quad-place-1` |
-| SLVT share | at most 35% of cells | partition 2.8%, quad 0.4% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-13`, `quad-route-16` |
-| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.03%, 23.7 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 30 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 19 of 428 gates and 6 of 21 flops | `tile-route-13`, `quad-route-16` |
-| A1 changes | at most 30 spare gates each | | unicast first 30 gates; error flag 19 gates and 6 flops | `tile-a1-9`, `quad-a1-6` |
-| A1 setup reserve in A0 | 240 ps at SS on the patch nets | 204.3 ps, not met (`make check-a1-reserve-tile` fails) | the remapped patch costs 186.6 ps routed (`tile-a1-7`) | `tile-route-13` |
-| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-9`, `quad-a1-6` |
+| SLVT share | at most 35% of cells | partition 2.8%, quad 0.4% of logic cells (`make check-targets-tile`, `-quad`) | no cell changed | `tile-route-14`, `quad-route-17` |
+| spare cells | about 3%, within 25 um of any logic, flops on ungated leaves | partition 3.06%, 21.6 um, 90 flops; quad 4.03%, 23.7 um, 21 flops (18 `clk`, 3 `pclk`) (`make check-spares-tile`, `-quad`) | [partition](runs/a1_spares_wml_tile.rst): 30 of 822 gates used; [quad](runs/a1_spares_wml_quad.rst): 22 of 428 gates and 6 of 21 flops | `tile-route-14`, `quad-route-17` |
+| A1 changes | at most 30 spare gates each | | unicast first 30 gates; error flag 22 gates and 6 flops | `tile-a1-10`, `quad-a1-8` |
+| A1 setup reserve in A0 | 240 ps at SS on the patch nets | 204.3 ps, not met (`make check-a1-reserve-tile` fails) | the remapped patch costs 186.6 ps routed (`tile-a1-7`) | `tile-route-14` |
+| GDS XOR below V1 | empty | | empty on 42 (partition) and 43 (quad) layers (`make xor-a1-tile`, `xor-a1-quad`) | `tile-a1-10`, `quad-a1-8` |
 | static IR drop | 0.5% partition, 2.5% top, 3% in all | partition 0.399%, quad 0.784%, 1.184% together (`make check-ir-share`) | as A0 | sign-off |
 | power | | partition 38.52 mW, quad 233 mW with four partitions (estimates: typical-only SRAM views) | partition 38.52 mW | sign-off |
-| line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.2% | passed | sign-off |
+| line and branch coverage | 90% | partition 100%, 100%; quad 99.8%, 99.6% | passed | sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93.3%, 100%; quad 96.7%, 100% | passed | sign-off |
 
 Slack figures are at SS with 5% OCV and 28 ps of uncertainty. SRAM timing
@@ -105,7 +105,7 @@ Open (each in [signoff/pending](signoff/pending)):
   on the partitions' own pins at the block's edge, so those 5,464 nets
   carry no top-level wire and their port buffer is the partition's own;
   signoff 1.6d reads such a net as unrouted and such a port as unbuffered
-  (tried again on `quad-route-16`). `make check-feedthroughs-quad` stands
+  (tried again on `quad-route-17` and `quad-a1-8`). `make check-feedthroughs-quad` stands
   in, and fails on its damaged copy.
 - the A1 setup reserve in A0: 204.3 ps on the partition's patch nets
   against the plan's 240 ps, so `make check-a1-reserve-tile` fails. The
@@ -114,12 +114,8 @@ Open (each in [signoff/pending](signoff/pending)):
   wires that A1 routed (`a1_reserve_gate_4` and the rerouted tie net
   `spare_12_low_b`) beside the tie net's kept pin via, which none of the
   ECO router's five rounds moved. Setup, hold, slew and the DRC deck pass.
-- A1 of the quad: setup misses by 4.6 ps at SS from `axi_rresp[1]` into
-  the flag's register. On `quad-route-16` the flag's register and the
-  NAND2 that the patch finds nearest stand 22 um apart, and the bit takes
-  four spare inverters from the pin. One of A0's V1 pin vias (on `net5730`) is
-  gone after the ECO routing, which the frozen check reports; routing, LVS and the XOR below V1 pass. The levels check stays
-  open while A1's partition is not signed off.
+- A1 of the quad: the levels check stays open while A1's partition is
+  not signed off.
 
 ## Tools
 
